@@ -147,6 +147,9 @@ export GDS_FILES           := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5
                               $(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds))
 export GDS_ALLOW_EMPTY     := fake.*
 
+# A level's own settings, where they differ from the ones above
+-include $(LEVEL_DIR)/settings.mk
+
 # The top level's own settings and targets
 -include flow/top.mk
 
