@@ -189,84 +189,95 @@ mode all gates are open.
 3.1 Regions
 -----------
 
-The outline is 380.16 x 167.94 um, about 2.26:1. Its long south edge
-abuts the socket link controller, which carries both the link and the
-scheduler traffic. Data moves north and south between the port strip and
-the partitions, so the regions are stacked in strips. Table 6 gives the
-regions of the first placement (flow at commit 5f01534), with x measured
-from the west edge and y from the south edge.
+The outline is a rectangle of about 2:1 whose long south edge abuts the
+socket link controller, which carries both the link and the scheduler
+traffic. Data moves north and south between the port strip and the
+partitions, so the regions are stacked in strips. Every SRAM stands
+upright (R0, MY, MX or R180), because the RAM's pins are 24 nm M4 squares
+on one long edge, and only an upright RAM lets an M4 wire reach each pin
+in M4's preferred direction. The outstanding tables are 84 um tall, which
+sets the height of ``efe_tx`` at 87.48 um, and at 52% utilization it is
+then 243.2 um wide, so it no longer spans the die. Table 6 gives the
+regions, with x measured from the west edge and y from the south edge.
 
 .. table:: Table 6. Regions
 
-   ===============  ========================  =============  ==============  ===============================================
-   Region           x (um)                    y (um)         Size (um)       Contents
-   ===============  ========================  =============  ==============  ===============================================
-   port strip       0-380.16                  0-8.10         380.16 x 8.10   one register on each bit of the wide ports
-   lane I           66.2 I to 66.2 I + 56.16  8.10-95.04     56.16 x 86.94   ``u_laneI``, above the pins of link I
-   lane channels    east of each lane         8.10-95.04     10.04 x 86.94   buses, reset and scan trees, clock branches to
-                                                                             the port strip
-   east region      264.8-380.16              8.10-95.04     115.3 x 86.94   ingress stations, configuration decoder, merge
-                                                                             allocator, egress registers
-   spine            0-380.16                  95.04-111.24   380.16 x 16.20  merge chains, acknowledgment and counter
-                                                                             stations, clock trunk, reset, scan
-   transmit strip   0-380.16                  111.24-167.94  380.16 x 56.70  ``u_tx``
-   ===============  ========================  =============  ==============  ===============================================
+   ===============  ==========================  ===============  ==============  ===============================================
+   Region           x (um)                      y (um)           Size (um)       Contents
+   ===============  ==========================  ===============  ==============  ===============================================
+   port strip       0-373.2                     0-8.10           373.2 x 8.10    one register on each bit of the twelve wide
+                                                                                 ports
+   lane I           78.3 I to 78.3 I + 68.26    8.10-79.38       68.26 x 71.28   ``u_laneI``, above the pins of link I
+   lane channels    east of each lane           8.10-79.38       10.04 x 71.28   buses, reset and scan trees, clock branches to
+                                                                                 the port strip
+   east region      313.2-373.2                 8.10-79.38       60.0 x 71.28    scheduler stations, merge allocator, egress
+                                                                                 registers
+   spine            0-373.2                     79.38-95.58      373.2 x 16.20   merge chains, acknowledgment stations, clock
+                                                                                 trunk, reset and scan distribution
+   transmit block   29.81-273.02                95.58-183.06     243.2 x 87.48   ``u_tx``
+   north corners    west and east of ``u_tx``   95.58-183.06     29.8 and 100.2  north-edge pins, clock root, configuration
+                                                                 wide            decoder and ingress stations (east corner)
+   ===============  ==========================  ===============  ==============  ===============================================
 
 The port strip is 30 rows high and the spine 60 rows. The lane pitch is
-the lane width plus a 10 um channel, snapped to the site grid, which gives
-66.2 um. The four channels are plain channels, within the 12 um limit. The
-spine and the east region hold top logic and are not counted as channels.
+the lane's die width plus a 10 um channel, snapped to the site grid, and
+``u_tx`` is centred over the row of lanes on the 0.432 um grid. The
+outline is 373.2 x 183.06 um (2.04:1, 68,300 um2), under the
+specification's limit of 72,000 um2.
 
-The width of the outline is set by the transmit strip, in which the four
-outstanding tables take 4 x 84 um and the flow tables the east 44 um. The
-lanes came out smaller than planned, so the east region is wider than a
-lane and the outline is flatter than the first plan of about 380 x 180 um.
+The north corners come to about 11,400 um2 (29.8 and 100.2 um wide,
+87.48 um tall), far more than the top's own logic of about 2,200 um2 of
+cells needs. They are the cost of upright
+tables under a 2:1 outline. Making the lanes wider and shorter would only
+widen the outline and the corners with it, so the corners are accepted,
+and the east corner takes the north-edge pins, the clock root, the
+configuration decoder and the ingress stations.
 
 3.2 Partition areas
 -------------------
 
 Utilization is counted as standard cells plus macros over the partition
 core. The flow sizes each core so that the synthesized cells, with their
-flops swapped for scan flops, and the macros fill 52% of it, and it snaps
-the outline to the site and row grid. The lane keeps the aspect of its
-first plan, and ``efe_tx`` spans the full width. The macro areas follow
+flops swapped for scan flops, and the macros fill 52% of it, and snaps the
+outline to the site and row grid. The 52% target is held at that scan
+netlist. Placement, the clock tree and repair then add cells, and the
+figure after the final stage is reported beside it. The macro areas follow
 from the LEF sizes, 8.36 x 33.6 um (280.9 um2) for ``fakeregfile_128x64``
-and 16.72 x 84 um (1,404.5 um2) for ``fakeram_256x128``. Table 7 gives the
-areas of the first placement (flow at commit 5f01534).
+and 16.72 x 84 um (1,404.5 um2) for ``fakeram_256x128``. Table 7 derives
+each core from the scan netlist of the synthesized RTL.
 
-.. table:: Table 7. Partition areas as built
+.. table:: Table 7. Partition areas
 
    ========================================  ===========================  ======================================
    Item                                      ``efe_lane``                 ``efe_tx``
    ========================================  ===========================  ======================================
-   die (um)                                  56.16 x 86.94                380.16 x 56.70
-   core (um)                                 55.08 x 85.86                379.08 x 55.62
-   core area (um2)                           4,729                        21,084
-   macros (um2)                              4 x 280.9 = 1,124            2 x 280.9 + 4 x 1,404.5 = 6,180
-   scan-inserted cells (um2)                 1,350                        4,727
-   utilization after scan insertion          52.3%                        51.7%
-   utilization after placement               54.8%                        53.8%
+   scan-swapped cells (um2)                  1,325.7                      4,680.9
+   macros (um2)                              4 x 280.9 = 1,123.6          2 x 280.9 + 4 x 1,404.5 = 6,179.7
+   core at 52% (um2)                         4,710                        20,886
+   core height (um)                          70.2, two stacked regfiles   86.4, one upright table and its halos
+   core width (um)                           67.1                         241.7
+   die, with a 0.54 um margin (um)           68.26 x 71.28                243.2 x 87.48
    ========================================  ===========================  ======================================
 
-The tap cells are in from the floorplan on and are counted after scan
-insertion. Repair buffers added during placement then raise utilization
-by 2.5 points in a lane and 2.1 points in ``efe_tx``. The first plan's
-areas of 7,300 um2 for a lane and 18,200 um2 for ``efe_tx`` rested on the
-cell estimates of section 9 and are replaced by these figures.
+The lane's height is set by its two abutted regfiles (2 x 33.6 um) with a
+1.08 um halo at each end of the column, 69.36 um, and the width of
+``efe_tx`` by its area once the tables fix its height.
 
 3.3 Macro placement
 -------------------
 
-In ``efe_tx`` the four outstanding tables are turned R90, which makes them
-84 um wide and 16.72 um deep with their pins facing south. They are abutted
-along the north edge of the strip from x = 0 at an 84 um pitch, so the
-table of link I sits roughly above lane I. The two flow tables stand
-upright in the east 44 um of the strip, above the ingress stations.
-
 In a lane the four regfiles stand in two columns against its west and east
-edges, halfway between the window logic in the south and the release logic
-in the north. Each column holds one 64-bit half of both banks, and the pins
-face the logic in the middle with the read data uppermost.
+edges, two abutted regfiles to a column, with halos only at the ends of
+the column. Each column holds one 64-bit half of both banks. The pins face
+the logic in the middle column with the read data uppermost, and that
+column holds the window logic toward the receive pins in the south and the
+release and acknowledgment logic toward the north.
+
+In ``efe_tx`` the four outstanding tables stand upright, one per link in
+link order west to east. Each lies over its own lane, with its pin edge
+facing that link's logic, and the link's pins lie on the south edge of
+``efe_tx`` within the lane's span. The two flow tables stand upright at
+the east edge, beside the ingress pins and the lookup logic.
 
 3.4 Pins
 --------
@@ -274,37 +285,32 @@ face the logic in the middle with the read data uppermost.
 The twelve wide ports are on the south edge in the link controller's
 order, west to east: link 0 receive, link 0 transmit, and so on to link 3
 transmit, then ``sched0_in``, ``sched1_in``, ``sched0_out`` and
-``sched1_out``. The bit order within each port is written at RTL freeze and
-does not change after it. Table 8 gives the slot of each group.
+``sched1_out``. Within a port the valid bit comes first, then the data
+bits from bit 0 up, then the credit or ready bit. Each link's two ports lie
+under its lane, and the scheduler ports lie under the last channel and the
+east region. The pins are on M5.
 
-.. table:: Table 8. South edge pin slots
+Clock, reset and scan enter on the north edge in the east corner, east of
+``u_tx``, where the top owns every layer. No top net needs to cross
+``u_tx`` to reach them.
 
-   ===================================================  ======  ===============  =============
-   Ports                                                Pins    x (um)           Pitch (um)
-   ===================================================  ======  ===============  =============
-   link I receive, then link I transmit                 324     66.2 I to        about 0.17
-                                                                66.2 I + 56.16
-   ``sched0_in``, ``sched1_in``, ``sched0_out``,        520     254.8-380.16     about 0.24
-   ``sched1_out``
-   ===================================================  ======  ===============  =============
-
-Each link's two ports lie under its lane, and the scheduler ports lie
-under the last channel and the east region. The pins are on M5. Clock, reset
-and scan enter on the north edge.
-
-Partition pins face their neighbours, on the edges listed in the
-Marietta-EFE interface datasheet, tables 12 and 13. Because the transmit
-strip runs the full width of the outline, the ``efe_tx`` pins that the
-datasheet puts on the east edge are placed at the east end of its south
-edge, above the east region. Its clock and scan pins on the north edge lie
-along the outline, so the top reaches them from M7 above.
+Partition pins face their neighbours. The lane's receive pins are on its
+south edge, and its release, acknowledgment, clock, reset and scan pins on
+its north edge. Because ``u_tx`` is centred over the four lanes, it covers
+lane-local x from 29.81 to 68.26 um over lane 0 and from 0 to 38.12 um
+over lane 3, so only the middle of a lane's north edge lies under it in
+every copy. The 292 acknowledgment pins take the middle 20 um of the
+north edge, which leaves a jog of at most about 6 um in the spine at the
+outer lanes, and the release and configuration pins take the west part. ``efe_tx`` has each link's transmit and acknowledgment
+pins, its clock and its reset on its south edge, and its ingress and scan
+pins on its east edge.
 
 3.5 Routing layers
 ------------------
 
-Table 9 gives the layers of each level.
+Table 8 gives the layers of each level.
 
-.. table:: Table 9. Routing layers
+.. table:: Table 8. Routing layers
 
    ==========================  =====================================  ===================================================
    Level                       Signals                                Power
@@ -314,54 +320,72 @@ Table 9 gives the layers of each level.
                                                                       M6 pins and the top's rows
    ==========================  =====================================  ===================================================
 
-Most wide buses cross the partitions north and south on M7. The receive bus
-of link I is short and vertical. The transmit bus of link I leaves
-``efe_tx`` above lane I and crosses the lane on M7 to the port strip. The
-only wide horizontal buses are the two merge chains and the ingress path,
-and they stay in the spine and the east region.
+M7 is vertical in this kit and M8 carries power, so a top net crosses a
+partition only north to south and never turns over one. The top keeps the
+full capacity of M7 over the partitions. The receive bus of link I is
+short and vertical. The transmit bus of link I leaves the south edge of
+``efe_tx`` over lane I and drops straight across the lane on M7 to the
+port strip, and lane I's acknowledgment bus rises from its north edge to
+its station in the spine and on into ``efe_tx`` above it. Because
+``efe_tx`` is centred over the lanes, no transmit or acknowledgment bus
+turns in the spine. The spine's horizontal tracks on M4 and M6, about 580
+of them, are then left to the two merge chains, the clock trunk and the
+control nets. The only other wide horizontal bus is the ingress path, in
+the east region and the east corner.
 
 4 Clock distribution
 ====================
 
-The clock enters at the north edge, where ``efe_tx`` takes its clock pin,
-crosses the transmit strip on M7 and runs as a trunk along the spine. Taps
-from the trunk feed the lanes' clock pins and the spine and east region,
-and branches run down the lane channels to the port strip. Each partition
-publishes its insertion delay from its clock pin to its sinks, and the top
-tree delays each tap so that all sinks of both levels see the same
-total.
+The clock enters on the north edge in the east corner, where the top's
+root buffer sits, and runs as a trunk along the spine. Taps from the trunk
+feed the clock pin of ``efe_tx`` on its south edge, the lanes' clock pins
+on their north edges, and the top's own registers in the spine and the
+east region. Branches run down the lane channels to the port strip.
 
-The insertion limit is 595 ps at SS to every flop and macro clock pin.
-Table 10 splits it between the levels. The top's own registers get the
-same 555 ps from the top tree alone.
+Each partition publishes its insertion delay, the mean clock arrival at
+its registers measured on its final database with extracted parasitics,
+in the view that the top reads. The top tree delays each tap so that every
+flop and macro clock pin of both levels ends within 595 ps at SS with the
+5% late derate and within 100 ps of every other. The limit binds the
+latest sink, which lies about half a partition's spread (15 ps) after the
+mean, so the nominal path to it may take 595 / 1.05 = 566 ps. The lane's
+own tree measured 215 ps on its first routed shape, and ``efe_tx``'s
+330 ps on the 380 um strip, expected near 290 ps on 243 x 87 um. Table 9
+splits the insertion limit.
 
-.. table:: Table 10. Insertion budget
+.. table:: Table 9. Insertion budget at SS
 
-   ================================================  ========
-   Part                                              Budget
-   ================================================  ========
-   top tree, north pin to partition clock pins       300 ps
-   partition tree, clock pin to sinks (published)    255 ps
-   5% OCV on the 555 ps path                         28 ps
-   reserve                                           12 ps
-   total                                             595 ps
-   ================================================  ========
+   ==================================================  ===============  ===============
+   Part                                                To a lane        To ``efe_tx``
+   ==================================================  ===============  ===============
+   top tree, north pin to the partition's clock pin    at most 336 ps   at most 261 ps
+   partition tree, clock pin to mean sink (published)  about 215 ps     about 290 ps
+   latest sink after the mean                          15 ps            15 ps
+   nominal total to the latest sink                    566 ps           566 ps
+   5% late derate                                      28 ps            28 ps
+   total                                               594 ps           594 ps
+   ==================================================  ===============  ===============
+
+A partition whose published insertion comes out longer takes the
+difference from its top budget.
 
 Macro clock pins are taken off the tree of the registers that drive them,
 about 40 ps ahead of those registers. This eases the macros' 50 ps input
 hold and helps their read paths (section 6). The skew limit of 100 ps is
 counted flat across all flops and macro clock pins of both levels, so the
-macro offset uses part of it. Table 11 gives the split.
+macro offset uses part of it, and the 5% late derate widens the nominal
+spread, so the parts add up to 95 ps. Table 10 gives the split.
 
-.. table:: Table 11. Skew budget
+.. table:: Table 10. Skew budget
 
    ================================================  ========
    Part                                              Budget
    ================================================  ========
    macro clock pins ahead of their registers         40 ps
    spread of sinks inside a partition                30 ps
-   spread between partition roots and top sinks      30 ps
-   total                                             100 ps
+   spread between partition roots and top sinks      25 ps
+   total, nominal                                    95 ps
+   total with the 5% late derate                     100 ps
    ================================================  ========
 
 5 Power
@@ -371,11 +395,11 @@ macro offset uses part of it. Table 11 gives the split.
 -----------
 
 Static IR drop is limited to 3% per rail. The drops of the top and of a
-partition add, so the limit is shared between the levels as table 12
+partition add, so the limit is shared between the levels as table 11
 shows. The top takes the larger share because its M8 and M9 mesh carries
 the current of the whole die to the bumps.
 
-.. table:: Table 12. IR drop budget at 0.63 V
+.. table:: Table 11. IR drop budget at 0.63 V
 
    ================  =======  ========
    Level             Share    Drop
@@ -389,9 +413,9 @@ the current of the whole die to the bumps.
 ---------------------------
 
 Each 128x64 regfile is counted at 3 mW and each 256x128 RAM at 5 mW. These
-are estimates on abstract models. Table 13 gives the total.
+are estimates on abstract models. Table 12 gives the total.
 
-.. table:: Table 13. Macro power
+.. table:: Table 12. Macro power
 
    ========================  =====  ========  ========
    Macro                     Count  Each      Total
@@ -401,32 +425,37 @@ are estimates on abstract models. Table 13 gives the total.
    all macros                22               74 mW
    ========================  =====  ========  ========
 
-Over the die (380.16 x 167.94 um, 0.0638 mm2) the macros alone draw
-74 mW / 0.0638 mm2 = 1.16 W/mm2. Inside a lane they draw 12 mW over a
-core of 4,729 um2, 2.54 W/mm2, and inside ``efe_tx`` 38 mW over 21,084
-um2, 1.80 W/mm2. The M8 and M9 mesh is sized for about 2.5 W/mm2. The
-lanes shrank while their macros did not, so a lane's regfiles alone now
-reach that density over its core, and ``efe_tx`` leaves about 0.7 W/mm2
-for its logic. The logic power comes from the sustained workload's
-activity once a netlist exists, and the lanes are checked first.
+Over the die (373.2 x 183.06 um, 0.0683 mm2) the macros alone draw
+74 mW / 0.0683 mm2 = 1.08 W/mm2. Locally the density is far higher. A
+lane's four regfiles put 12 mW over its core of 4,710 um2, 2.55 W/mm2,
+and an outstanding table's 5 mW over its own 1,404.5 um2 is 3.56 W/mm2,
+before any logic. The straps and the mesh are therefore sized region by
+region from each partition's power report, with the macros at the counts
+above and the logic at the sustained workload's activity, not from the die
+average.
 
 5.3 Mesh and sources
 --------------------
 
 The sign-off sources are bumps at a pitch of 50 um or less per rail. Each
-is modeled as the strap points under its pad, not as all strap ends. At
-2.5 W/mm2 a 50 x 50 um bump cell draws 6.25 mW, which is 9.9 mA at 0.63 V.
-The top's 14.2 mV share then allows about 1.4 ohm of effective mesh
-resistance from a bump to the farthest point of its cell.
+is modeled as the strap points under its pad, not as all strap ends. The
+mesh is sized for the worst bump cell, not the average one. A 50 x 50 um
+cell over a lane channel can hold the east regfile column of one lane and
+the west column of the next, 28 um apart, which is 2 x (50 / 33.6) x 3 mW
+= 8.9 mW of macros, and about 2.5 mW of lane logic at 1 W/mm2, an
+estimate until the workload's power report replaces it. The cell then
+draws about 11.4 mW, 18 mA at 0.63 V, and the top's 14.2 mV share allows
+about 0.78 ohm of effective mesh resistance from a bump to the farthest
+point of its cell.
 
 6 Timing budgets
 ================
 
-Table 14 gives the timing targets and the margins that follow from them.
+Table 13 gives the timing targets and the margins that follow from them.
 The top port budgets count from the mean clock arrival at the port
 registers, with a minimum delay of 0.
 
-.. table:: Table 14. Timing targets
+.. table:: Table 13. Timing targets
 
    ===================================  ==================================  ===========================================
    Item                                 Target                              Consequence
@@ -464,12 +493,12 @@ tied), and its hold buffers are budgeted per macro input in its area.
 Flops and the clock tree use LVT cells, logic uses RVT and LVT, and SLVT is
 used only where repair needs it.
 
-Table 15 gives the setup timing of the first placement (flow at commit
-5f01534) in ``flow`` mode, at SS with 5% OCV and the setup uncertainty,
+Table 14 gives the setup timing of the first placement (flow at commit
+5f01534, on the floorplan before every SRAM stood upright) in ``flow`` mode, at SS with 5% OCV and the setup uncertainty,
 with the scan flops in. The top is timed with the partitions' slow views
 from their placement.
 
-.. table:: Table 15. Setup timing after placement
+.. table:: Table 14. Setup timing after placement
 
    ================  =========  ===  ===========================================================
    Level             WNS        TNS  Worst path
@@ -495,12 +524,12 @@ fractions of the period T, count from the mean clock arrival like the top
 ports, and scale with the period in shift mode.
 
 Setup budgets are taken from the context with the longest top wires. For
-the release ports that is lane 0, which is about 200 um further from the
-merge than lane 3. The minimum delay is 0 on all partition ports, which
+the release ports that is lane 0, which is 3 x 78.3 = 235 um further from
+the merge than lane 3. The minimum delay is 0 on all partition ports, which
 is below the shortest top path of any lane, lane 3's included, so each
-level closes hold without help from the other. Table 16 gives the budgets.
+level closes hold without help from the other. Table 15 gives the budgets.
 
-.. table:: Table 16. Partition port budgets
+.. table:: Table 15. Partition port budgets
 
    ==============  ======================================  ===========================  ========  ========  ===========
    Partition       Ports                                   Top side of the path         Input     Output    Left inside
@@ -508,27 +537,27 @@ level closes hold without help from the other. Table 16 gives the budgets.
    ``efe_lane``    ``rx_valid``, ``rx_flit``,              port strip register one      0.35 T    0.35 T    687 ps
                    ``rx_credit``                           hop south
    ``efe_lane``    ``rel_pop``, ``rel_push``,              merge in the east region,    0.55 T    0.60 T    465 ps in,
-                   ``rel_data``                            up to 300 um for lane 0                          409 ps out
+                   ``rel_data``                            up to 330 um for lane 0                          409 ps out
    ``efe_lane``    ``cfg_ack_interval``,                   configuration decoder in     0.55 T              465 ps
-                   ``cfg_restart``                         the east region
+                   ``cfg_restart``                         the east corner
    ``efe_lane``    ``ack_*``, ``peer_*``,                  spine stations above the     0.45 T    0.45 T    576 ps
                    ``drop_count``, ``rst_n``               lane
    ``efe_lane``    ``scan_en``, ``scan_in``,               spine                        0.50 T    0.50 T    520 ps
                    ``scan_out``
    ``efe_tx``      ``inP_*``, ``flow_drop_count``          ingress stations in the      0.45 T    0.45 T    576 ps
-                                                           east region
+                                                           east corner
    ``efe_tx``      ``txI_*``                               port strip, across a lane    0.55 T    0.55 T    465 ps
                                                            on M7
    ``efe_tx``      ``ackI_*``, ``peerI_*``,                spine stations below the     0.45 T    0.45 T    576 ps
                    ``replay_countI``, ``rst_n``            strip
-   ``efe_tx``      ``scan_en``, ``scan_in``,               north edge and spine         0.50 T    0.50 T    520 ps
-                   ``scan_out``
+   ``efe_tx``      ``scan_en``, ``scan_in``,               north-edge pins in the east  0.50 T    0.50 T    520 ps
+                   ``scan_out``                            corner
    ==============  ======================================  ===========================  ========  ========  ===========
 
 The last column is T less the budget and the 35 ps setup uncertainty, at
 T = 1,111 ps. The release outputs get the largest top share because
 ``rel_data`` runs from lane 0 along the spine and through the AND-OR chain
-to the egress register in one cycle. The transmit links cross about 87 um
+to the egress register in one cycle. The transmit links cross about 71 um
 of lane on M7, where the top can place no repeater.
 
 8 Credit loops
@@ -542,10 +571,10 @@ datasheet, section 8. An input on its pin in cycle ``n`` is taken by the
 port register at the end of cycle ``n``, and the limits count the cycle of
 the cause as the first, so 9 cycles from cycle ``n`` end in cycle ``n + 8``.
 Each stage below is a register that takes the edge at the end of its
-cycle. Table 17 follows the egress loop for an event that is already
+cycle. Table 16 follows the egress loop for an event that is already
 waiting in a lane's release queue.
 
-.. table:: Table 17. Egress credit loop as built
+.. table:: Table 16. Egress credit loop as built
 
    =========  ===========================================================  ==============
    Cycle      Stage                                                        Place
@@ -561,11 +590,11 @@ waiting in a lane's release queue.
    =========  ===========================================================  ==============
 
 The event is on the pins in cycle ``n + 7`` against the limit of
-``n + 8``. Table 18 follows the acknowledgment loop from an in-order data
+``n + 8``. Table 17 follows the acknowledgment loop from an in-order data
 flit into an idle lane, with the link holding a transmit credit and not
 replaying.
 
-.. table:: Table 18. Release to acknowledgment loop as built
+.. table:: Table 17. Release to acknowledgment loop as built
 
    ==========  ===========================================================  ==============
    Cycle       Stage                                                        Place
@@ -591,10 +620,10 @@ these cycles (``test=stall`` and ``test=inorder``), and the first
 placement needed no extra station.
 
 A release queue entry is held from the release grant until the merge pops
-it, and its credit is used again in the following cycle. Table 19 counts
+it, and its credit is used again in the following cycle. Table 18 counts
 that loop from a grant in cycle ``g``.
 
-.. table:: Table 19. Release queue loop
+.. table:: Table 18. Release queue loop
 
    =========  ===========================================================
    Cycle      Step
@@ -623,9 +652,9 @@ and 20,000 each for a lane and ``efe_tx``, 112,000 cells as placed. Those
 estimates are corrected here with the counts of the first synthesis and
 placement (flow at commit 5f01534). Synthesis maps to the ASAP7 cells,
 and placement adds scan flops, repair buffers and tap cells. Macros are
-counted apart. Table 20 gives the partitions.
+counted apart. Table 19 gives the partitions.
 
-.. table:: Table 20. Partition cell counts
+.. table:: Table 19. Partition cell counts
 
    ===================================  ============  ============
    Item                                 ``efe_lane``  ``efe_tx``
@@ -643,9 +672,9 @@ counted apart. Table 20 gives the partitions.
 
 The top's own logic maps to about 5,160 cells with the partitions as black
 boxes. Placed, it has 16,723 cells, including 7,409 buffers and 4,018
-taps. Table 21 adds up the levels.
+taps. Table 20 adds up the levels.
 
-.. table:: Table 21. Cell counts by level
+.. table:: Table 20. Cell counts by level
 
    ==================  ========  ============  ======  =============  ==============
    Level               Estimate  Placed        Copies  Placed in all  Sign-off limit
@@ -665,9 +694,9 @@ not padded toward the estimates, and no function was cut to meet them.
 The sign-off limits keep their own cell figures, and every measured count
 is within them.
 
-The parameters that set the main sizes are listed in table 22.
+The parameters that set the main sizes are listed in table 21.
 
-.. table:: Table 22. Sizing parameters
+.. table:: Table 21. Sizing parameters
 
    =========================  =====  ============  ================================================
    Parameter                  Value  Range         Sets
@@ -723,10 +752,10 @@ that the neighbours may use, the fourth after ``rst_n`` rises.
 quiet link and once during a replay. The design has one clock, so there is
 no transfer between clocks to test.
 
-The testbench has twelve runs. Table 23 lists them with the other checks
+The testbench has twelve runs. Table 22 lists them with the other checks
 and the design review rows that each covers.
 
-.. table:: Table 23. Runs and review rows
+.. table:: Table 22. Runs and review rows
 
    ============================  ==============================================================  ================  ============
    Run                           Covers                                                          Review rows       Status
@@ -758,10 +787,10 @@ and the design review rows that each covers.
    ============================  ==============================================================  ================  ============
 
 The last two need the clock tree, routing and flat timing, which are not
-built yet. Table 24 gives the results of the runs made, all on the RTL at
+built yet. Table 23 gives the results of the runs made, all on the RTL at
 commit 5f01534.
 
-.. table:: Table 24. Verification results
+.. table:: Table 23. Verification results
 
    ====================================  ===============================================================
    Check                                 Result
@@ -784,10 +813,10 @@ flat timing are not in these results.
 11 Hand-off views
 =================
 
-The Makefile builds the hand-off views listed in table 25 from the routed
+The Makefile builds the hand-off views listed in table 24 from the routed
 databases.
 
-.. table:: Table 25. Hand-off views
+.. table:: Table 24. Hand-off views
 
    =====================  ======================================  =====================================================
    View                   Levels                                  Content
