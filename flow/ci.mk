@@ -7,6 +7,7 @@ CI_OUT  := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-function-top ci-function-lane ci-function-tx
 .PHONY: ci-layout ci-lane ci-tx ci-top ci-fourstate ci-floorplan-fault ci-top-floorplan-fault
+.PHONY: ci-tx-floorplan-fault
 
 # Function checks and the placed levels run side by side.
 ci:
@@ -63,6 +64,7 @@ ci-lane:
 ci-tx:
 	$(MAKE) LEVEL=efe_tx place check
 	$(SIGNOFF) run signoff/efe_tx.toml --early $(BUILD)/efe_tx/5_place.odb
+	$(MAKE) ci-tx-floorplan-fault
 
 ci-top:
 	$(MAKE) abstracts
@@ -73,17 +75,27 @@ ci-top:
 
 ci-floorplan-fault:
 	mkdir -p $(BUILD)/fault
-	$(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/fault/move_pin.log tests/cases/move_pin.tcl
-	if LEVEL=efe_lane CHECK_DB=$(BUILD)/fault/bad_lane.odb $(OPENROAD) -exit -no_init -no_splash \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/fault/move_pin.log tests/cases/move_pin.tcl
+	if LEVEL=efe_lane CHECK_DB=$(BUILD)/fault/bad_lane.odb $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	     -log $(BUILD)/fault/check_floorplan.log scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a lane with rx_credit on the north edge"; exit 1; \
 	fi
 	grep -q "rx_credit is on the north edge" $(BUILD)/fault/check_floorplan.log
 
+# The turned table must be the only one that the check reports.
+ci-tx-floorplan-fault:
+	mkdir -p $(BUILD)/fault
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/fault/turn_table.log tests/cases/turn_table.tcl
+	if LEVEL=efe_tx CHECK_DB=$(BUILD)/fault/turned_table.odb $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	     -log $(BUILD)/fault/check_tx_floorplan.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed an efe_tx with an outstanding table turned R90"; exit 1; \
+	fi
+	test "$$(grep -c 'is R90, not upright (R0, MY, MX or R180)' $(BUILD)/fault/check_tx_floorplan.log)" = 1
+
 ci-top-floorplan-fault:
 	mkdir -p $(BUILD)/fault
-	$(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/fault/move_top_pin.log tests/cases/move_top_pin.tcl
-	if LEVEL=marietta_efe CHECK_DB=$(BUILD)/fault/bad_top.odb $(OPENROAD) -exit -no_init -no_splash \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/fault/move_top_pin.log tests/cases/move_top_pin.tcl
+	if LEVEL=marietta_efe CHECK_DB=$(BUILD)/fault/bad_top.odb $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	     -log $(BUILD)/fault/check_top_floorplan.log scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a top with sched0_out_valid among the sched1_in pins"; exit 1; \
 	fi

@@ -9,7 +9,13 @@ set database build/$level/5_place.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
+
+# The transmit partition's link pins are held to the lane outline that its
+# own pin plan reads.
 set lane_database build/efe_lane/2_floorplan.odb
+if {[info exists ::env(LANE_DB)]} {
+  set lane_database $::env(LANE_DB)
+}
 
 # The top reads each partition's chain lengths from its views.
 set partition_build build
@@ -22,12 +28,17 @@ if {[info exists ::env(PARTITION_BUILD)]} {
 # ===========================================================================
 
 # Utilization counts cells, taps and macros over the core, in percent.
-# Ports not named under an edge belong on the level's other edge. The top
+# Ports not named under an edge belong on the edge listed with *. The top
 # has no utilization target, because each partition is held to its own,
 # and its outline stays within a fifth of 2:1.
+# Lanes stand one lane_channel apart on the site grid, and the transmit
+# partition is centred over them on the pin grid, which fixes the span of
+# each link's pins on its south edge. The top's north pins stand east of
+# the transmit partition.
 # Top chain k passes through the partition pins at position k of through,
 # and balance is the widest spread in percent allowed among the chains that
 # the top's registers can even out.
+set upright {R0 MY MX R180}
 set targets {
   efe_lane {
     utilization {47 58}
@@ -37,17 +48,22 @@ set targets {
     north       {*}
   }
   efe_tx {
-    utilization {47 58}
-    chains      3
-    top_layer   M6
-    north       {clk scan_*}
-    south       {*}
+    utilization  {47 58}
+    chains       3
+    top_layer    M6
+    south        {tx* replay_count* ack* peer* clk rst_n}
+    east         {in0_* in1_* flow_drop_count* scan_*}
+    lane_channel 10.0
+    site_grid    0.054
+    pin_grid     0.432
   }
   marietta_efe {
     aspect      {1.6 2.4}
+    area_goal   {signoff/marietta_efe.limits.toml die_area_um2}
     lanes       {u_lane0 u_lane1 u_lane2 u_lane3}
     transmit    u_tx
     channel     12.0
+    pin_grid    0.432
     chains      8
     through     {u_lane0/scan_in u_lane1/scan_in u_lane2/scan_in u_lane3/scan_in
                  u_tx/scan_in[0] u_tx/scan_in[1] u_tx/scan_in[2] {}}
@@ -79,6 +95,14 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
 set core [$block getCoreArea]
 set die  [$block getDieArea]
 
@@ -94,22 +118,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Link of a transmit or acknowledgment pin name, or an empty string
+proc pin_link {name} {
+  if {[regexp {^(tx|ack|peer|replay_count)(\d)} $name -> kind link]} {
+    return $link
+  }
+  return ""
+}
+
 # ===========================================================================
 # Utilization
 # ===========================================================================
 
 if {[dict exists $target utilization]} {
-  set area 0.0
+  set cell_area  0.0
+  set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
-  set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+  set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   lassign [dict get $target utilization] low high
   if {$utilization < $low || $utilization > $high} {
     fail [format "utilization %.1f%% outside %s to %s%%" $utilization $low $high]
   }
-  puts [format "utilization %.1f%%" $utilization]
+  puts [format "utilization %.1f%%: cells and taps %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+    $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
 } else {
   puts "utilization is held in each partition's own check"
 }
@@ -125,6 +165,33 @@ if {[dict exists $target lanes]} {
     fail [format "the outline is %.2f:1, outside %s:1 to %s:1" $aspect $low $high]
   }
   puts [format "outline %.2f x %.2f um, %.2f:1" [um [$die dx]] [um [$die dy]] $aspect]
+
+  # The die-area goal stands in the top's sign-off limits.
+  lassign [dict get $target area_goal] limits_path figure
+  set area_limit ""
+  if {[file exists $limits_path]} {
+    set file [open $limits_path]
+    set in_goal 0
+    foreach line [split [read $file] \n] {
+      if {[string match {\[*} [string trim $line]]} {
+        set in_goal 0
+      } elseif {[regexp "^\\s*figure\\s*=\\s*\"$figure\"" $line]} {
+        set in_goal 1
+      } elseif {$in_goal && [regexp {^\s*max\s*=\s*([0-9_.]+)} $line -> value]} {
+        set area_limit [string map {_ {}} $value]
+      }
+    }
+    close $file
+  }
+  if {$area_limit eq ""} {
+    puts "FAIL: no $figure goal in $limits_path"
+    exit 1
+  }
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  if {$die_area > $area_limit} {
+    fail [format "the die is %.0f um2, over the %s um2 goal" $die_area $area_limit]
+  }
+  puts [format "die area %.0f um2, goal at most %s um2" $die_area $area_limit]
 
   set lanes    [dict get $target lanes]
   set transmit [dict get $target transmit]
@@ -143,14 +210,15 @@ if {[dict exists $target lanes]} {
     }
   }
 
-  # Lanes stand west to east on one row above the port strip, with plain
-  # channels between them.
+  # Lanes stand west to east on one row above the port strip, at one pitch,
+  # with plain channels between them.
   set lanes_bottom [[[$block findInst [lindex $lanes 0]] getBBox] yMin]
   set lanes_top    [[[$block findInst [lindex $lanes 0]] getBBox] yMax]
   if {$lanes_bottom <= [$core yMin]} {
     fail "[lindex $lanes 0] leaves no port strip above the south edge"
   }
   set west_neighbour ""
+  set pitch ""
   foreach name $lanes {
     set box [[$block findInst $name] getBBox]
     if {[$box yMin] != $lanes_bottom} {
@@ -158,34 +226,75 @@ if {[dict exists $target lanes]} {
     }
     set lanes_top [expr {max($lanes_top, [$box yMax])}]
     if {$west_neighbour ne ""} {
-      set channel [um [expr {[$box xMin] - [[[$block findInst $west_neighbour] getBBox] xMax]}]]
+      set west_box [[$block findInst $west_neighbour] getBBox]
+      set channel [um [expr {[$box xMin] - [$west_box xMax]}]]
+      set step    [expr {[$box xMin] - [$west_box xMin]}]
       if {$channel < 0} {
         fail "$name is not east of $west_neighbour"
       } elseif {$channel > [dict get $target channel]} {
         fail "the channel between $west_neighbour and $name is $channel um, wider than [dict get $target channel] um"
       }
-      puts [format "channel %-7s to %-7s %6.2f um" $west_neighbour $name $channel]
+      if {$pitch eq ""} {
+        set pitch $step
+      } elseif {$step != $pitch} {
+        fail "$name stands [um $step] um east of $west_neighbour, off the [um $pitch] um lane pitch"
+      }
+      puts [format "channel %-7s to %-7s %6.2f um, pitch %.3f um" $west_neighbour $name $channel [um $step]]
     }
     set west_neighbour $name
   }
 
-  # The transmit partition spans the north edge.
-  set box [[$block findInst $transmit] getBBox]
-  if {[$box yMax] != [$die yMax]} {
-    fail "$transmit ends at y = [um [$box yMax]] um, not on the north edge"
+  # The transmit partition stands on the north edge, centred over the row
+  # of lanes to within one step of the pin grid.
+  set transmit_box [[$block findInst $transmit] getBBox]
+  if {[$transmit_box yMax] != [$die yMax]} {
+    fail "$transmit ends at y = [um [$transmit_box yMax]] um, not on the north edge"
   }
-  if {[$box xMin] != [$die xMin] || [$box xMax] != [$die xMax]} {
-    fail "$transmit spans x = [um [$box xMin]] to [um [$box xMax]] um, not the full width"
+  set row_west [[[$block findInst [lindex $lanes 0]] getBBox] xMin]
+  set row_east [[[$block findInst [lindex $lanes end]] getBBox] xMax]
+  set offset [expr {([um [$transmit_box xMin]] + [um [$transmit_box xMax]] - [um $row_west] - [um $row_east]) / 2}]
+  if {abs($offset) > [dict get $target pin_grid] + 1e-6} {
+    fail [format "%s is centred %.3f um from the middle of the lanes, more than %s um" \
+      $transmit $offset [dict get $target pin_grid]]
+  }
+  puts [format "%s x = %.3f to %.3f um over lanes at %.3f to %.3f um, centred within %.3f um" \
+    $transmit [um [$transmit_box xMin]] [um [$transmit_box xMax]] [um $row_west] [um $row_east] $offset]
+
+  # Each link's transmit and acknowledgment pins on the transmit partition
+  # lie over its own lane, so that the buses cross the lane straight down
+  # on the top layer.
+  set link_xs {}
+  foreach iterm [[$block findInst $transmit] getITerms] {
+    set link [pin_link [[$iterm getMTerm] getName]]
+    if {$link ne ""} {
+      set box [$iterm getBBox]
+      dict lappend link_xs $link [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  foreach name $lanes link {0 1 2 3} {
+    if {![dict exists $link_xs $link]} {
+      fail "$transmit has no link $link pins"
+      continue
+    }
+    set xs [dict get $link_xs $link]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set box  [[$block findInst $name] getBBox]
+    if {$west < [um [$box xMin]] || $east > [um [$box xMax]]} {
+      fail "$transmit link $link pins span x = $west to $east um, beyond $name at [um [$box xMin]] to [um [$box xMax]] um"
+    }
+    puts [format "%s link %d %4d pins  x = %7.3f to %7.3f um, over %s at %7.3f to %7.3f um" \
+      $transmit $link [llength $xs] $west $east $name [um [$box xMin]] [um [$box xMax]]]
   }
 
   # The gap between the lanes and the transmit partition is the spine. It
   # counts as a plain channel, held to the channel limit, only when it
   # holds no top registers.
-  set spine [um [expr {[$box yMin] - $lanes_top}]]
+  set spine [um [expr {[$transmit_box yMin] - $lanes_top}]]
   set spine_registers 0
   foreach inst [$block getInsts] {
     set y [lindex [$inst getLocation] 1]
-    if {[string match {SDF*} [[$inst getMaster] getName]] && $y >= $lanes_top && $y < [$box yMin]} {
+    if {[string match {SDF*} [[$inst getMaster] getName]] && $y >= $lanes_top && $y < [$transmit_box yMin]} {
       incr spine_registers
     }
   }
@@ -201,12 +310,36 @@ if {[dict exists $target lanes]} {
 # Pins
 # ===========================================================================
 
+# Lane spans in the transmit partition's own x, from the lane's die width,
+# the lane pitch and the centring of the partition over the four lanes
 if {$level eq "efe_tx"} {
+  if {![file exists $lane_database]} {
+    puts "FAIL: no lane outline in $lane_database"
+    exit 1
+  }
   set lane [odb::dbDatabase_create]
   odb::read_db $lane $lane_database
   set lane_width [um [[[[$lane getChip] getBlock] getDieArea] dx]]
   odb::dbDatabase_destroy $lane
-  set lane_pitch [expr {ceil(($lane_width + 10.0) / 0.054 - 1e-9) * 0.054}]
+
+  set lane_pitch [snap_up [expr {$lane_width + [dict get $target lane_channel]}] [dict get $target site_grid]]
+  set row_width  [expr {3 * $lane_pitch + $lane_width}]
+  set width      [um [$die dx]]
+  set transmit_x [snap_down [expr {($row_width - $width) / 2}] [dict get $target pin_grid]]
+  puts [format "lane width %.3f um, pitch %.3f um, row %.3f um, efe_tx %.3f um wide at x = %.3f um in the top" \
+    $lane_width $lane_pitch $row_width $width $transmit_x]
+
+  set lane_spans {}
+  foreach link {0 1 2 3} {
+    set west [expr {max(0.0, $link * $lane_pitch - $transmit_x)}]
+    set east [expr {min($width, $link * $lane_pitch + $lane_width - $transmit_x)}]
+    if {$east <= $west} {
+      fail [format "lane %d lies outside efe_tx, at x = %.3f to %.3f um" $link \
+        [expr {$link * $lane_pitch - $transmit_x}] [expr {$link * $lane_pitch + $lane_width - $transmit_x}]]
+    }
+    lappend lane_spans [list $west $east]
+    puts [format "lane %d under x = %7.3f to %7.3f um" $link $west $east]
+  }
 }
 
 proc pin_side {bterm} {
@@ -248,6 +381,8 @@ proc expected_side {target name} {
 }
 
 set group_xs {}
+set side_counts {}
+set link_xs {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -255,7 +390,10 @@ foreach bterm [$block getBTerms] {
   }
   set side [pin_side $bterm]
   set expected [expected_side $target $name]
-  if {$side ne $expected} {
+  dict incr side_counts $side
+  if {$expected eq "none"} {
+    fail "$name has no edge in the targets"
+  } elseif {$side ne $expected} {
     fail "$name is on the $side edge, not the $expected edge"
   }
   foreach bpin [$bterm getBPins] {
@@ -266,20 +404,28 @@ foreach bterm [$block getBTerms] {
     }
   }
 
-  # Transmit pins face their own lane, at the lane's width plus a 10 um
-  # channel from x = 0, and ingress pins face the east region beyond the
-  # four lanes.
-  if {$level eq "efe_tx"} {
+  # Each link's pins lie inside its own lane's span.
+  if {$level eq "efe_tx" && [set link [pin_link $name]] ne ""} {
     set x [pin_x $bterm]
-    if {[regexp {^(tx|ack|peer|replay_count)(\d)} $name -> kind link]} {
-      if {$x < $lane_pitch * $link || $x > $lane_pitch * $link + $lane_width} {
-        fail "$name at x = $x um is not above lane $link"
-      }
-    } elseif {[regexp {^(in\d_|flow_drop_count)} $name]} {
-      if {$x < 4 * $lane_pitch} {
-        fail "$name at x = $x um is not above the east region"
-      }
+    lassign [lindex $lane_spans $link] west east
+    if {$x < $west - 1e-6 || $x > $east + 1e-6} {
+      fail [format "%s at x = %.3f um is not above lane %d at %.3f to %.3f um" $name $x $link $west $east]
     }
+    dict lappend link_xs $link $x
+  }
+  if {$level eq "efe_tx" && $name in {clk rst_n}} {
+    puts [format "%-5s on the %s edge at x = %.3f um" $name $side [pin_x $bterm]]
+  }
+
+  # The north pins of the top enter east of the transmit partition, where
+  # the top owns every layer.
+  if {[dict exists $target transmit] && $expected eq "north"} {
+    set x [pin_x $bterm]
+    if {$x < [um [$transmit_box xMax]]} {
+      fail [format "%s at x = %.3f um is not east of %s, which ends at %.3f um" \
+        $name $x [dict get $target transmit] [um [$transmit_box xMax]]]
+    }
+    dict lappend group_xs north $x
   }
 
   # South pins of the top by port group, in the link controller's order
@@ -290,6 +436,19 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+}
+puts "pins by edge: [join [lmap {side count} $side_counts {list $count $side}] {, }]"
+
+if {$level eq "efe_tx"} {
+  dict for {link xs} $link_xs {
+    puts [format "link %d %4d pins  x = %7.3f to %7.3f um" $link [llength $xs] \
+      [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  }
+}
+if {[dict exists $group_xs north]} {
+  set xs [dict get $group_xs north]
+  puts [format "north pins %4d  x = %7.3f to %7.3f um, %s ends at %.3f um" [llength $xs] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [dict get $target transmit] [um [$transmit_box xMax]]]
 }
 
 # Groups follow each other west to east without overlap, and each link's
@@ -341,12 +500,88 @@ proc pin_edge {inst} {
   return north
 }
 
+# Mean x in um of the cells on a macro's signal nets, leaving out its clocks
+proc logic_x {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match -nocase *clk [[$iterm getMTerm] getName]]
+        || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$cell isPlaced] && ![[$cell getMaster] isBlock]} {
+        set box [$cell getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [um [expr {round($sum / $count)}]]
+}
+
+# Link whose transmit flit port a table's read data reaches within a few
+# register stages, or an empty string. Buffers and inverters do not count
+# as stages, because placement adds them.
+proc table_link {inst} {
+  set visited [dict create]
+  set front [list [[$inst findITerm {rd_out[0]}] getNet]]
+  for {set stage 0} {$stage < 6 && [llength $front]} {incr stage} {
+    set next {}
+    while {[llength $front]} {
+      set front [lassign $front net]
+      if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^tx(\d)_flit} [$bterm getName] -> link]} {
+          return $link
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$cell getMaster] isBlock]} {
+          continue
+        }
+        set repeater [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && $repeater} {
+            lappend front [$output getNet]
+          } elseif {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+# Outstanding tables stand over their own links' lanes, and the flow
+# tables east of all four.
+set tables_east ""
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set east [[$inst getBBox] xMax]
+    if {$tables_east eq "" || $east > $tables_east} {
+      set tables_east $east
+    }
+  }
+}
+
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_first {}
 foreach inst $macros {
   lappend west_first [list [[$inst getBBox] xMin] $inst]
 }
-set link 0
+set linked {}
 foreach entry [lsort -integer -index 0 $west_first] {
   set inst   [lindex $entry 1]
   set name   [$inst getName]
@@ -355,32 +590,46 @@ foreach entry [lsort -integer -index 0 $west_first] {
   set edge   [pin_edge $inst]
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
 
+  # Every RAM stands upright. Turned by 90 degrees, its M4 pins lie along
+  # M4's preferred direction, and the router finds no access to some.
+  if {[$inst getOrient] ni $upright} {
+    fail "$name is [$inst getOrient], not upright (R0, MY, MX or R180)"
+  }
+  puts [format "%-48s %-18s %-4s x = %7.3f to %7.3f um, y = %6.3f to %6.3f um, pins %s" \
+    $name $master [$inst getOrient] [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]] $edge]
+
   if {$level eq "efe_lane"} {
     set facing [expr {$middle < $centre ? "east" : "west"}]
     if {$edge ne $facing} {
       fail "$name has its pins on the $edge side, away from the lane's logic"
     }
-  } elseif {$master eq "fakeram_256x128"} {
-    if {$edge ne "south"} {
-      fail "$name has its pins on the $edge side, not facing south"
+  } elseif {$level eq "efe_tx"} {
+    set logic [logic_x $inst]
+    if {$logic ne ""} {
+      set facing [expr {$logic < [um $middle] ? "west" : "east"}]
+      if {$edge ne $facing} {
+        fail [format "%s has its pins on the %s side, away from its logic at x = %.2f um" $name $edge $logic]
+      }
     }
-    if {[$inst getOrient] ne "R90"} {
-      fail "$name is [$inst getOrient], not R90"
+  }
+
+  if {$level eq "efe_tx" && $master eq "fakeram_256x128"} {
+    set link [table_link $inst]
+    if {$link eq "" || $link > 3} {
+      fail "$name reaches no transmit flit port"
+    } elseif {$link in $linked} {
+      fail "$name is a second table of link $link"
+    } else {
+      lappend linked $link
+      lassign [lindex $lane_spans $link] west east
+      if {[um [$box xMin]] < $west - 1e-6 || [um [$box xMax]] > $east + 1e-6} {
+        fail [format "%s of link %d spans x = %.3f to %.3f um, beyond lane %d at %.3f to %.3f um" \
+          $name $link [um [$box xMin]] [um [$box xMax]] $link $west $east]
+      }
+      puts [format "%s holds link %d, over lane %d at %.3f to %.3f um" $name $link $link $west $east]
     }
-    if {abs([um [$box xMin]] - [um [$core xMin]] - 84.0 * $link) > 0.1} {
-      fail "$name is not at x = [expr {84 * $link}] um of the 84 um pitch"
-    }
-    if {[um [expr {[$core yMax] - [$box yMax]}]] > 0.1} {
-      fail "$name is not against the north edge"
-    }
-    incr link
-  } else {
-    if {[$inst getOrient] ni {R0 MY MX R180}} {
-      fail "$name is [$inst getOrient], not upright"
-    }
-    if {[um [$box xMin]] < 336.0} {
-      fail "$name is not in the east 44 um"
-    }
+  } elseif {$level eq "efe_tx" && $tables_east ne "" && [$box xMin] < $tables_east} {
+    fail "$name is not east of the outstanding tables, which end at x = [um $tables_east] um"
   }
 
   # Keep-outs: no row within a micron of the macro, and a soft blockage
@@ -413,6 +662,9 @@ foreach entry [lsort -integer -index 0 $west_first] {
   if {!$guarded} {
     fail "$name has no keep-out along its $edge pin edge"
   }
+}
+if {$level eq "efe_tx" && [llength $linked] != 4} {
+  fail "outstanding tables found for links [lsort $linked], not 0 to 3"
 }
 
 # ===========================================================================
@@ -579,7 +831,11 @@ proc partition_chain {inst pin} {
     fail "$path has no chain for $pin"
     return 0
   }
-  return [dict get $chains $pin]
+  set length [dict get $chains $pin]
+  if {$length < 1} {
+    fail "$path gives $pin a chain of $length flops"
+  }
+  return $length
 }
 
 # Each chain runs from its scan_in pin through top registers and partition
@@ -821,6 +1077,24 @@ foreach inst $partitions {
       fail "[$inst getName] is open to top routing on [$layer getName]"
     }
   }
+}
+
+
+# The top keeps its top layer free over every partition.
+foreach inst $partitions {
+  set box [$inst getBBox]
+  foreach obstruction [$block getObstructions] {
+    set region [$obstruction getBBox]
+    if {[$region getTechLayer] eq $top
+        && [$region xMax] > [$box xMin] && [$region xMin] < [$box xMax]
+        && [$region yMax] > [$box yMin] && [$region yMin] < [$box yMax]} {
+      fail "[$inst getName] has an obstruction on [$top getName], which the top keeps for crossing it"
+      break
+    }
+  }
+}
+if {[llength $partitions]} {
+  puts "[llength $partitions] partitions blocked below [$top getName] and open on it"
 }
 
 # ===========================================================================
