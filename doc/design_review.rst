@@ -63,10 +63,10 @@ the top-level testbench.
    |       | stepped the held acknowledgment back, by 65,531 if |           | are kept with their own base.                      |                                          |
    |       | taken as a difference.                             |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | R8    | The outstanding tables (16.72 x 84 um) did not fit | serious   | R90 with pins facing south, abutted from x = 0 at  | placed ``efe_tx`` and top (first         |
-   |       | a 46 um strip upright, and turned R90 they were    |           | an 84 um pitch, flow tables upright in the east    | placement, flow at commit 5f01534)       |
-   |       | wider (84 um) than the lane pitch.                 |           | 44 um. The outline as placed is                    |                                          |
-   |       |                                                    |           | 380.16 x 167.94 um.                                |                                          |
+   | R8    | The outstanding tables (16.72 x 84 um) did not fit | serious   | Replaced by the floorplan revision (table 2). The  | placed ``efe_tx`` and top (first         |
+   |       | a 46 um strip upright, and turned R90 they were    |           | R90 tables with pins facing south failed detailed  | placement, flow at commit 5f01534);      |
+   |       | wider (84 um) than the lane pitch.                 |           | routing (DRT-0073, run r03), and every SRAM now    | the revision's rows F1 to F13            |
+   |       |                                                    |           | stands upright.                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R9    | With 712 macro inputs at 50 ps hold and about five | serious   | Macro clock pins hang on the tree of their driving | sign-off hold-buffer share per           |
    |       | buffers each, the hold buffers came to about 10.7% |           | registers about 40 ps early, and hold buffers per  | partition. The placed floorplans exist,  |
@@ -141,6 +141,88 @@ the top-level testbench.
    |       | that is still replaying keeps the fabric from      |           | reset, both ends stop new events for that link,    |                                          |
    |       | draining.                                          |           | restart it and wait for the fabric to drain before |                                          |
    |       |                                                    |           | new events are sent.                               |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+
+Floorplan revision
+==================
+
+Row R8's fix failed in the first routing of ``efe_tx``. No access point was
+found for a pin near a corner of an R90 outstanding table (DRT-0073, run
+r03), because the RAM's M4 pins, turned by 90 degrees, lie along M4's
+preferred direction. The floorplan was re-planned with every SRAM upright
+(Marietta-EFE specification, sections 3 to 5). Rows F1 to F5 come from a
+review of the revised plan, and rows F6 to F13 from one further reviewer
+who was given only the requirements and the revised specification, read
+for about ten minutes and reported only faults shown with a failing case.
+Table 2 gives the findings.
+
+.. table:: Table 2. Floorplan revision findings
+
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | No.   | Failing case                                       | Severity  | Fix or reason for none                             | Covered by                               |
+   +=======+====================================================+===========+====================================================+==========================================+
+   | F1    | The revised cores were taken from the first run's  | minor     | Each core is sized from the scan netlist at 52%    | floorplan check on each placed level;    |
+   |       | scan-netlist cores, but with the placed cell area  |           | (specification, table 7) and the figure after the  | utilization after final in r04           |
+   |       | a 68 x 70 um lane holds 54.6% and a 245 x 87 um    |           | final stage is reported beside it.                 |                                          |
+   |       | efe_tx 53.7%, not 52%.                             |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F2    | efe_tx's own tree, scaled from 329.8 ps on the 380 | serious   | Each partition publishes its measured insertion    | flat timing, insertion and skew per      |
+   |       | um strip, is near 290 ps on the new block. With a  |           | and the top tree absorbs it, with a top budget per | partition and per macro at SS (r05)      |
+   |       | 300 ps top trunk the path is 590 ps nominal and    |           | partition (specification, table 9). The macro      |                                          |
+   |       | about 620 ps with the late derate, over 595 ps.    |           | offset counts in the skew.                         |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F3    | The mesh was sized for 2.5 W/mm2 from the die      | serious   | Straps and mesh are sized region by region from    | static IR at both levels and the IR      |
+   |       | average, while a lane's regfiles alone put about   |           | each partition's power report with the workload's  | split (r05)                              |
+   |       | 2.4 W/mm2 over its core and a table column about   |           | activity (specification, section 5).               |                                          |
+   |       | 3.6 W/mm2.                                         |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F4    | With efe_tx at the west end, link 3's transmit bus | serious   | efe_tx is centred over the lanes with each table   | top global route overflow and congestion |
+   |       | and lane 3's acknowledgment bus turned east in the |           | over its own lane, so no transmit bus turns in the | map (r05)                                |
+   |       | spine beside the merge chains, about 650 to 710    |           | spine.                                             |                                          |
+   |       | horizontal nets against about 580 M4 and M6        |           |                                                    |                                          |
+   |       | tracks.                                            |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F5    | The north corners come to about 11,000 um2 against | minor     | None. The corners are the cost of upright tables   | die-area limit of the top (r05)          |
+   |       | about 2,200 um2 of top cells, and making the lanes |           | under a 2:1 outline and hold the north-edge pins,  |                                          |
+   |       | wider and shorter only widens the outline and the  |           | the clock root, the decoder and the ingress        |                                          |
+   |       | corners.                                           |           | stations.                                          |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F6    | Table 9 added the top tree to the partition's mean | serious   | The budget is held at the latest sink: the top     | flat timing, insertion per partition     |
+   |       | insertion, but the limit binds every sink. With 15 |           | spends at most 336 ps to a lane and 261 ps to      | (r05)                                    |
+   |       | ps of spread above the mean, (565 + 15) x 1.05 =   |           | efe_tx (specification, table 9).                   |                                          |
+   |       | 609 ps, over 595 ps.                               |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F7    | The skew parts added to exactly 100 ps nominal,    | minor     | The parts add to 95 ps nominal, 100 ps with the    | flat timing, skew (r05)                  |
+   |       | and the 5% late derate turns that into 105 ps.     |           | derate (specification, table 10).                  |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F8    | The text put window and release logic south and    | minor     | Text corrected: the two regfiles of a column abut, | floorplan check on the placed lane (r04) |
+   |       | north of the regfile columns, but two haloed       |           | halos only at its ends, and the logic lies in the  |                                          |
+   |       | regfiles take 69.4 of the lane's 70.2 um.          |           | middle column.                                     |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F9    | A 50 um bump cell over a lane channel holds two    | serious   | The mesh is sized for the worst bump cell, about   | static IR of the top with bump sources   |
+   |       | regfile columns, 8.9 mW of macros alone, 14.2 mA.  |           | 11.4 mW, which allows about 0.78 ohm               | (r05)                                    |
+   |       | At the 1.4 ohm allowed, that is 19.8 mV, over the  |           | (specification, section 5.3).                      |                                          |
+   |       | top's 14.2 mV.                                     |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F10   | The north corners were given as about 18,000 um2,  | minor     | Corrected to about 11,400 um2.                     | none, a document fix                     |
+   |       | while the regions of table 6 give 11,371 um2.      |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F11   | efe_tx covers lane-local x 29.81 to 68.26 over     | minor     | The acknowledgment pins take the middle 20 um of   | top global route overflow and congestion |
+   |       | lane 0 and 0 to 38.12 over lane 3, so one          |           | the lane's north edge, so the jog is at most about | map (r05)                                |
+   |       | unmirrored lane has only 8.3 um under efe_tx in    |           | 6 um at the outer lanes.                           |                                          |
+   |       | every copy, less than the 292 acknowledgment pins  |           |                                                    |                                          |
+   |       | need, and the outer lanes' buses would jog along   |           |                                                    |                                          |
+   |       | the spine.                                         |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F12   | Table 14 and the status of R8 still reported the   | minor     | Table 14 is marked as the old floorplan's and is   | none, a document fix                     |
+   |       | placement of the old floorplan.                    |           | replaced by the first pass's figures; R8 is marked |                                          |
+   |       |                                                    |           | replaced.                                          |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | F13   | Section 7 put the ingress stations and decoder in  | minor     | Corrected to the east corner, the east edge, 71 um | none, a document fix                     |
+   |       | the east region, efe_tx's scan on its north edge,  |           | and 235 um, with the release route up to about 330 |                                          |
+   |       | the links across 87 um of lane and lane 0 about    |           | um.                                                |                                          |
+   |       | 200 um from the merge, all against the new section |           |                                                    |                                          |
+   |       | 3.                                                 |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
 
 All twelve runs of the top-level testbench pass on the RTL at commit
