@@ -298,3 +298,6 @@ include flow/ci.mk
 
 # Project checks beside the sign-off command
 include flow/checks.mk
+
+# Whole rebuild and sign-off
+include flow/signoff.mk
