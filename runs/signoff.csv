@@ -1,0 +1,14 @@
+name,figure,value
+efe_lane,bench_egress_gevents_per_s,1.80018
+efe_lane,cell_area_um2,1581.06
+efe_lane,core_area_um2,4715.76
+efe_lane,die_area_um2,4865.29
+efe_lane,excepted_endpoints,0
+efe_lane,exceptions,2
+efe_lane,hold_slack_ns,0.008342
+efe_lane,period_ns,1.111
+efe_lane,power_mw,36.4352
+efe_lane,setup_slack_ns,0.208501
+efe_lane,synth_cells,7273
+efe_lane,timed_endpoints,11470
+efe_lane,wire_length_um,77116.9
