@@ -6,32 +6,85 @@ STA      ?= sta
 IVERILOG ?= iverilog
 VVP      ?= vvp
 PYTHON   ?= python3
+TCLSH    ?= tclsh
 
 CHECKS       := $(BUILD)/checks
 CHECK_LEVELS := $(PARTITIONS) $(TOP)
 RUN_CHECK     = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+RUN_STA       = $(STA) -no_splash -threads $(THREADS) -exit
 
 # The kit's cell libraries at the slow corner, without macros or views
 CELL_LIBS := $(foreach vt,L R SL,$(call logic_libs,$(vt)) $(call flop_lib,$(vt)))
 
-# A level's latest database, the placed one when nothing later exists
+# A level's latest database, the placed one when nothing later exists.
+# No check names a database as a prerequisite, so no check rebuilds one.
 latest_db = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb 7_route.odb 6_cts.odb)) $(BUILD)/$(1)/5_place.odb)
 
-.PHONY: checks checks-fault scan-sim scan-chains shares flat-timing flat-netlists ir-split
+.PHONY: checks checks-summary checks-fault checks-fault-placed
+.PHONY: scan-sim scan-chains shares flat-timing flat-netlists ir-split
 .PHONY: scan-sim-fault shares-fault flat-timing-fault ir-split-fault
 .PHONY: $(addprefix scan-sim-,$(CHECK_LEVELS)) $(addprefix shares-,$(CHECK_LEVELS))
-
-# Every check of every level, carried on past a failure
-checks:
-	$(MAKE) -k $(addprefix scan-sim-,$(CHECK_LEVELS)) $(addprefix shares-,$(CHECK_LEVELS)) flat-timing ir-split
-
-checks-fault: scan-sim-fault shares-fault flat-timing-fault ir-split-fault
 
 $(addprefix scan-sim-,$(CHECK_LEVELS)):
 	$(MAKE) scan-sim LEVEL=$(@:scan-sim-%=%)
 
 $(addprefix shares-,$(CHECK_LEVELS)):
 	$(MAKE) shares LEVEL=$(@:shares-%=%)
+
+# ===========================================================================
+# All checks
+# ===========================================================================
+
+# Every check runs on each level's latest database and carries on past a
+# failure. The summary gives every figure with the databases behind it,
+# and fails while any level is read from less than its final database.
+CHECK_TARGETS := $(addprefix scan-sim-,$(CHECK_LEVELS)) $(addprefix shares-,$(CHECK_LEVELS)) flat-timing ir-split
+CHECK_LOGS    := $(CHECKS)/logs
+
+# The databases behind each check, and each level's latest one with its
+# date and stage
+check_level     = $(lastword $(subst -, ,$(1)))
+check_databases = $(if $(filter scan-sim-% shares-%,$(1)), \
+  $(foreach level,$(call check_level,$(1)) $(if $(filter $(TOP),$(call check_level,$(1))),$(PARTITIONS)), \
+    $(call latest_db,$(level))), \
+  $(if $(filter flat-timing,$(1)),the final database of every level,sign-off runs under $(BUILD)/signoff))
+summary_stage   = $(if $(filter %/final.odb,$(call latest_db,$(1))),final,not final)
+summary_date    = $$(date -u -r $(call latest_db,$(1)) '+%Y-%m-%d %H:%M UTC' 2>/dev/null || echo missing)
+
+checks:
+	mkdir -p $(CHECK_LOGS)
+	rm -f $(CHECK_LOGS)/*.status
+	-for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target > $(CHECK_LOGS)/$$target.log 2>&1; \
+	  echo $$? > $(CHECK_LOGS)/$$target.status; \
+	done
+	$(MAKE) --no-print-directory checks-summary
+
+checks-summary:
+	{ echo "databases"; \
+	  $(foreach level,$(CHECK_LEVELS), \
+	    printf '  %-22s %-9s %-34s %s\n' $(level) "$(call summary_stage,$(level))" \
+	      $(call latest_db,$(level)) "$(call summary_date,$(level))";) \
+	  echo; echo "checks"; \
+	  $(foreach target,$(CHECK_TARGETS), \
+	    printf '  %-22s %-9s %s\n' $(target) \
+	      $$([ "$$(cat $(CHECK_LOGS)/$(target).status 2>/dev/null)" = 0 ] && echo pass || echo FAIL) \
+	      "$(strip $(call check_databases,$(target)))";) \
+	  echo; echo "figures"; \
+	  $(foreach target,$(CHECK_TARGETS), \
+	    grep -h '^FIGURE' $(CHECK_LOGS)/$(target).log 2>/dev/null | sort -u | sed 's/^/  /';) \
+	  echo; echo "failures"; \
+	  $(foreach target,$(CHECK_TARGETS), \
+	    grep -h -E '^FAIL|: error:|^\[ERROR' $(CHECK_LOGS)/$(target).log 2>/dev/null | sort -u | head -5 | \
+	      sed 's|^|  $(target) |';) \
+	} > $(CHECKS)/summary.txt
+	cat $(CHECKS)/summary.txt
+	! grep -Eq '^  [a-z_-]+ +(FAIL|not final) ' $(CHECKS)/summary.txt
+
+# The fault cases that need no routed database, for CI, and all of them
+checks-fault-placed: scan-sim-fault shares-fault ir-split-fault
+
+checks-fault: checks-fault-placed flat-timing-fault
 
 # ===========================================================================
 # Scan shift simulation
@@ -72,7 +125,8 @@ endif
 # the chain's wiring is whole.
 scan-sim-fault: $(CHECKS)/scan/cells.v
 	mkdir -p $(BUILD)/fault
-	$(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/fault/scan_enable_tied.log tests/cases/scan_enable_tied.tcl
+	FAULT_DB=$(call latest_db,efe_lane) \
+	  $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/fault/scan_enable_tied.log tests/cases/scan_enable_tied.tcl
 	if $(MAKE) scan-sim LEVEL=efe_lane SCAN_DB=$(BUILD)/fault/scan_lane.odb SCAN_DIR=$(BUILD)/fault/scan_lane \
 	     > $(BUILD)/fault/scan_sim.log 2>&1; then \
 	  echo "scan-sim passed a lane with one flop out of shift"; exit 1; \
@@ -80,7 +134,7 @@ scan-sim-fault: $(CHECKS)/scan/cells.v
 	grep -x "FIGURE efe_lane_scan_shift_chains_failed 1" $(BUILD)/fault/scan_lane/scan.log
 
 # ===========================================================================
-# Hold buffer and SLVT shares
+# Shares, utilization and channels
 # ===========================================================================
 
 # At the top every partition instance counts with its own level's database.
@@ -89,10 +143,12 @@ SHARE_DBS ?= $(foreach level,$(LEVEL) $(if $(filter $(TOP),$(LEVEL)),$(PARTITION
 shares:
 	mkdir -p $(CHECKS)
 	SHARE_DBS="$(SHARE_DBS)" $(RUN_CHECK) -log $(CHECKS)/shares_$(LEVEL).log scripts/shares.tcl
+	grep -qx PASS $(CHECKS)/shares_$(LEVEL).log
 
 shares-fault:
 	mkdir -p $(BUILD)/fault
-	$(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/fault/hold_and_slvt_excess.log tests/cases/hold_and_slvt_excess.tcl
+	FAULT_DB=$(call latest_db,efe_lane) \
+	  $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/fault/hold_and_slvt_excess.log tests/cases/hold_and_slvt_excess.tcl
 	if LEVEL=efe_lane SHARE_DBS="efe_lane $(BUILD)/fault/shares_lane.odb" $(RUN_CHECK) \
 	     -log $(BUILD)/fault/shares.log scripts/shares.tcl; then \
 	  echo "shares passed a lane with a tenth of its area in hold buffers and a third of its cells SLVT"; exit 1; \
@@ -115,45 +171,93 @@ export FLAT_LIBS_fast := $(subst _SS_,_FF_,$(FLAT_LIBS_slow))
 flat_mode   = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
-# The placed netlists stand in for any level without a final one.
+# Each level's final database, the netlist written from it, and the SPEF
+# that the flow extracted in the same session. The kit has one set of
+# extraction rules, so both corners read the one SPEF.
+FLAT_INPUTS := $(foreach level,$(CHECK_LEVELS), \
+  $(level) {$(BUILD)/$(level)/final.odb $(FLAT_DIR)/final/$(level).v $(BUILD)/$(level)/final.spef})
+
+# Taps, fill and decap have no Liberty view, so the netlists are written
+# again without them. A level without a final database gets none.
 flat-netlists:
-	$(foreach level,$(CHECK_LEVELS),NETLIST_DB=$(BUILD)/$(level)/5_place.odb \
-	  NETLIST=$(FLAT_DIR)/placed/$(level)_5_place.v $(RUN_CHECK) scripts/write_netlist.tcl &&) true
+	mkdir -p $(FLAT_DIR)/final
+	for level in $(CHECK_LEVELS); do \
+	  database=$(BUILD)/$$level/final.odb; netlist=$(FLAT_DIR)/final/$$level.v; \
+	  if [ -f $$database ] && [ ! $$netlist -nt $$database ]; then \
+	    NETLIST_DB=$$database NETLIST=$$netlist $(RUN_CHECK) -log $(FLAT_DIR)/final/$$level.log \
+	      scripts/write_netlist.tcl || exit 1; \
+	  fi; \
+	done
 
 flat-timing: flat-netlists
 	$(MAKE) -k $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
-	SIGNOFF_MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) PLACED=$(FLAT_DIR)/placed FLAT_DIR=$(FLAT_DIR) \
-	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
-	  status=$$?; grep -v '^Warning' $(FLAT_DIR)/$*.log; exit $$status
+# FLAT_RUN times one session: a name, then its mode and corner.
+FLAT_RUN = SIGNOFF_MODE=$(call flat_mode,$(2)) CORNER=$(call flat_corner,$(2)) FLAT_DIR=$(dir $(1)) \
+  $(RUN_STA) scripts/flat_timing.tcl > $(1).log 2>&1
 
-# Sixty buffers before one lane register must fail flat setup, which the
-# lane as placed meets.
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	mkdir -p $(FLAT_DIR)
+	FLAT_INPUTS="$(FLAT_INPUTS)" $(call FLAT_RUN,$(FLAT_DIR)/$*,$*); \
+	  status=$$?; grep -v '^Warning' $(FLAT_DIR)/$*.log; exit $$status
+	grep -qx PASS $(FLAT_DIR)/$*.log
+
+# A missing SPEF stops the run. Two picofarads before one lane register
+# must fail flat setup and nothing else, and a lane net left out of the
+# extraction must fail the annotation.
+FAULT_FLAT := $(BUILD)/fault/flat_timing
+
 flat-timing-fault: flat-netlists
-	mkdir -p $(BUILD)/fault
-	$(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/fault/slow_lane_path.log tests/cases/slow_lane_path.tcl
-	NETLIST_DB=$(BUILD)/fault/slow_lane.odb NETLIST=$(BUILD)/fault/slow_lane.v $(RUN_CHECK) scripts/write_netlist.tcl
-	if SIGNOFF_MODE=func CORNER=slow PLACED=$(FLAT_DIR)/placed \
-	     FLAT_DIR=$(BUILD)/fault/flat_timing FLAT_NETLISTS="efe_lane $(BUILD)/fault/slow_lane.v" \
-	     $(STA) -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/fault/flat_timing.log 2>&1; then \
-	  echo "flat timing passed a lane with sixty buffers before a register"; exit 1; \
+	mkdir -p $(FAULT_FLAT)
+	if FLAT_INPUTS="$(subst $(BUILD)/efe_tx/final.spef,$(BUILD)/fault/missing.spef,$(FLAT_INPUTS))" \
+	     $(call FLAT_RUN,$(FAULT_FLAT)/missing_spef,func-slow); then \
+	  echo "flat timing ran without the transmit partition's SPEF"; exit 1; \
 	fi
-	grep "^FAIL: setup wns" $(BUILD)/fault/flat_timing.log
+	grep -x "FAIL: $(BUILD)/fault/missing.spef does not exist" $(FAULT_FLAT)/missing_spef.log
+
+	$(TCLSH) tests/cases/slow_lane_path.tcl
+	if FLAT_INPUTS="$(subst $(BUILD)/efe_lane/final.spef,$(BUILD)/fault/slow_lane.spef,$(FLAT_INPUTS))" \
+	     $(call FLAT_RUN,$(FAULT_FLAT)/slow_lane_path,func-slow); then \
+	  echo "flat timing passed lanes with 2 pF before a register"; exit 1; \
+	fi
+	grep "^FAIL: setup wns" $(FAULT_FLAT)/slow_lane_path.log
+	! grep "^FAIL" $(FAULT_FLAT)/slow_lane_path.log | grep -v "^FAIL: setup wns"
+
+	$(TCLSH) tests/cases/unannotated_lane_net.tcl
+	if FLAT_INPUTS="$(subst $(BUILD)/efe_lane/final.spef,$(BUILD)/fault/unannotated_lane.spef,$(FLAT_INPUTS))" \
+	     $(call FLAT_RUN,$(FAULT_FLAT)/unannotated_lane_net,func-slow); then \
+	  echo "flat timing passed lanes with a net left out of the extraction"; exit 1; \
+	fi
+	grep -x "FAIL: 4 loaded nets have no parasitics" $(FAULT_FLAT)/unannotated_lane_net.log
 
 # ===========================================================================
 # IR drop split
 # ===========================================================================
 
-# Each level's drop comes from its own sign-off run.
+# Each level's drop comes from its own sign-off run on its current
+# database.
 ir-split:
-	$(PYTHON) scripts/ir_split.py --reports $(BUILD)/signoff
+	$(PYTHON) scripts/ir_split.py --runs $(BUILD)/signoff
 
-# Hand-made reports within the limit must pass, and ones over it fail.
+# Hand-made runs within the limits must pass. Runs over them, a run of an
+# earlier database and no run at all must fail. The runs name stand-in
+# databases, whose contents are only the level's name.
+FAULT_IR := $(BUILD)/fault/ir_split
+
 ir-split-fault:
-	mkdir -p $(BUILD)/fault
-	$(PYTHON) scripts/ir_split.py --reports tests/cases/ir_split_pass
-	if $(PYTHON) scripts/ir_split.py --reports tests/cases/ir_split_over > $(BUILD)/fault/ir_split.log; then \
+	mkdir -p $(FAULT_IR) $(FAULT_IR)/none
+	for level in $(CHECK_LEVELS); do echo $$level > $(FAULT_IR)/$$level.odb; done
+	$(PYTHON) scripts/ir_split.py --runs tests/cases/ir_split_pass
+	if $(PYTHON) scripts/ir_split.py --runs tests/cases/ir_split_over > $(FAULT_IR)/over.log; then \
 	  echo "ir_split passed a transmit partition and top that drop 3.13 % on VDD"; exit 1; \
 	fi
-	grep "^FAIL: efe_tx and the top drop 3.130 % on VDD" $(BUILD)/fault/ir_split.log
+	grep -x "FAIL: efe_tx and the top drop 3.130 % on VDD, more than 3.0 %" $(FAULT_IR)/over.log
+	grep -x "FAIL: efe_tx drops 0.934 % on VDD, more than its 0.75 %" $(FAULT_IR)/over.log
+	if $(PYTHON) scripts/ir_split.py --runs tests/cases/ir_split_stale > $(FAULT_IR)/stale.log; then \
+	  echo "ir_split passed a lane run of an earlier database"; exit 1; \
+	fi
+	grep "^FAIL: no sign-off run of efe_lane has an IR figure on its current database" $(FAULT_IR)/stale.log
+	if $(PYTHON) scripts/ir_split.py --runs $(FAULT_IR)/none > $(FAULT_IR)/none.log; then \
+	  echo "ir_split passed without any sign-off run"; exit 1; \
+	fi
+	grep -x "FAIL: no sign-off run of efe_lane under $(FAULT_IR)/none has an IR figure" $(FAULT_IR)/none.log

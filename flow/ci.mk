@@ -54,7 +54,7 @@ ci-fourstate:
 # floorplan and scan targets, and the check must reject a moved pin.
 ci-layout: ci-lane ci-tx
 	$(MAKE) ci-top
-	$(MAKE) scan-sim-efe_lane checks-fault
+	$(MAKE) scan-sim-efe_lane checks-fault-placed
 
 ci-lane:
 	$(MAKE) LEVEL=efe_lane place check

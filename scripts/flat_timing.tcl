@@ -1,22 +1,24 @@
 # ===========================================================================
-# flat_timing.tcl : top and partitions timed flat in one mode and corner
+# flat_timing.tcl : both levels timed flat in one mode and corner
 # ===========================================================================
 
-# Run in sta with SIGNOFF_MODE (func or shift), CORNER (slow or fast),
-# FLAT_LIBS_slow or FLAT_LIBS_fast (the corner's Liberty files, macros
-# included), PLACED (the folder of the placed netlists) and FLAT_DIR.
-# FLAT_NETLISTS may name a level's netlist in place of the one found, as
-# pairs of a level and a file.
+# Run in sta with SIGNOFF_MODE, CORNER (slow or fast), FLAT_DIR, the
+# corner's FLAT_LIBS_slow or FLAT_LIBS_fast, and FLAT_INPUTS, which gives
+# each level's final database, the netlist written from it and its SPEF.
 set mode    $::env(SIGNOFF_MODE)
 set corner  $::env(CORNER)
 set top     marietta_efe
-set levels  {efe_lane efe_tx marietta_efe}
 set reports $::env(FLAT_DIR)
 file mkdir $reports
 
 set insertion_limit 595.0
 set skew_limit      100.0
 set macro_masters   {fakeregfile_128x64 fakeram_256x128}
+set lanes           {u_lane0 u_lane1 u_lane2 u_lane3}
+set transmit        u_tx
+
+# The top tree's share of the insertion, to each partition's clock pin
+set pin_budgets {efe_lane 350.0 efe_tx 275.0}
 
 set failures {}
 proc fail {message} {
@@ -27,44 +29,44 @@ proc fail {message} {
 # Inputs
 # ===========================================================================
 
-# Each level is read from the first of: the sign-off command's netlist with
-# its extraction at this corner, the flow's final netlist with its
-# extraction, or the placed netlist without parasitics.
-proc level_inputs {level} {
-  set signoff build/signoff/$level
-  if {[file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$::corner.spef]} {
-    return [list $signoff/layout/final.v $signoff/parasitics/$::corner.spef "sign-off netlist and extraction"]
-  }
-  if {[file exists build/$level/final.v] && [file exists build/$level/final.spef]} {
-    return [list build/$level/final.v build/$level/final.spef "final netlist and flow extraction"]
-  }
-  return [list $::env(PLACED)/${level}_5_place.v "" "placed netlist, no parasitics"]
-}
-
-set inputs [dict create]
-foreach level $levels {
-  dict set inputs $level [level_inputs $level]
-}
-if {[info exists ::env(FLAT_NETLISTS)]} {
-  dict for {level netlist} $::env(FLAT_NETLISTS) {
-    dict set inputs $level [list $netlist "" "given netlist, no parasitics"]
-  }
-}
-
+# Every missing or stale file is listed before the run stops. A netlist or
+# SPEF older than its database is of an earlier layout.
+set inputs $::env(FLAT_INPUTS)
 set lines [list "mode         $mode" "corner       $corner"]
-set extracted 1
-dict for {level entry} $inputs {
-  lassign $entry netlist spef source
-  foreach file [concat $netlist $spef] {
+set missing {}
+foreach level [list $top efe_lane efe_tx] {
+  if {![dict exists $inputs $level]} {
+    lappend missing "no inputs given for $level"
+    continue
+  }
+  lassign [dict get $inputs $level] database netlist spef
+  if {![file exists $database]} {
+    lappend missing "$database does not exist"
+    continue
+  }
+  set present 1
+  foreach file [list $netlist $spef] {
     if {![file exists $file]} {
-      puts "FAIL: $file does not exist"
-      exit 1
+      lappend missing "$file does not exist"
+      set present 0
     }
   }
-  if {$spef eq ""} {
-    set extracted 0
+  if {!$present} {
+    continue
   }
-  lappend lines [format "%-12s %s (%s%s)" $level $netlist $source [expr {$spef eq "" ? "" : ", $spef"}]]
+  foreach file [list $netlist $spef] {
+    if {[file mtime $file] < [file mtime $database]} {
+      lappend missing "$file is older than $database"
+    }
+  }
+  set written [clock format [file mtime $database] -format "%Y-%m-%d %H:%M" -gmt 1]
+  lappend lines [format "%-12s %s (%s UTC), %s, %s" $level $database $written $netlist $spef]
+}
+if {[llength $missing]} {
+  foreach message $missing {
+    puts "FAIL: $message"
+  }
+  exit 1
 }
 lappend lines ""
 puts [join $lines \n]
@@ -77,38 +79,79 @@ set header [llength $lines]
 foreach lib $::env(FLAT_LIBS_$corner) {
   read_liberty $lib
 }
-foreach level $levels {
-  read_verilog [lindex [dict get $inputs $level] 0]
+dict for {level entry} $inputs {
+  read_verilog [lindex $entry 1]
 }
 link_design $top
 
-# Each partition instance reads its own level's extraction.
 set partitions [dict create]
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  if {$master in $levels} {
-    dict set partitions [get_full_name $cell] $master
+foreach name [concat $lanes $transmit] {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    puts "FAIL: the top has no partition instance $name"
+    exit 1
   }
-}
-if {$extracted} {
-  read_spef [lindex [dict get $inputs $top] 1]
-  dict for {instance master} $partitions {
-    read_spef -path $instance [lindex [dict get $inputs $master] 1]
-  }
+  dict set partitions $name [get_property $cell ref_name]
 }
 
-# A built tree is timed with propagated clocks, and the port budgets then
-# count from its mean arrival. The placed netlists have no tree yet.
-if {$extracted} {
-  set ::clock_tree_built 1
+# Each partition instance reads its own level's extraction.
+read_spef [lindex [dict get $inputs $top] 2]
+dict for {instance master} $partitions {
+  read_spef -path $instance [lindex [dict get $inputs $master] 2]
 }
+
+set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
-if {$extracted} {
-  set_propagated_clock [all_clocks]
+set_propagated_clock [all_clocks]
+
+# The 10% derate of the typical-only macros is set only where the SDC finds
+# their Liberty cells.
+if {![llength [get_lib_cells -quiet [lmap master $macro_masters {string cat */ $master}]]]} {
+  fail "no macro Liberty cell is loaded, so the macros' 10% derate is not set"
 }
 
 # ===========================================================================
-# Slack
+# Parasitics
+# ===========================================================================
+
+# Every driver with a load must be annotated. A driver with no net or no
+# load, such as the tree builder's dummy loads, has no wire to extract.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [sta::find_pin $name]
+  if {$driver eq "NULL"} {
+    lappend unannotated $name
+    continue
+  }
+  set pins [$driver connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {$pin ne $driver && [$pin is_load] && ![$pin is_hierarchical]} {
+      lappend unannotated $name
+      break
+    }
+  }
+  $pins finish
+}
+set unannotated_count [llength $unannotated]
+lappend lines "loaded nets without parasitics: $unannotated_count"
+foreach name [lrange $unannotated 0 19] {
+  lappend lines "  driver $name"
+}
+lappend lines ""
+if {$unannotated_count > 0} {
+  fail "$unannotated_count loaded nets have no parasitics"
+}
+
+# ===========================================================================
+# Slack by region
 # ===========================================================================
 
 # Worst and total negative slack of the endpoints in each partition
@@ -189,12 +232,82 @@ if {$hold_wns < 0} {
 }
 
 # ===========================================================================
+# Worst paths and lane contexts
+# ===========================================================================
+
+# Slack, start and end of the worst path among those selected.
+proc worst_path {check args} {
+  set worst [list 1e30 - -]
+  foreach path [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack {*}$args] {
+    set slack [get_property $path slack]
+    if {$slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                   [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+proc path_row {name worst} {
+  lassign $worst slack start end
+  if {$slack > 1e20} {
+    return [format "%-24s %9s  %s" $name "no path" ""]
+  }
+  return [format "%-24s %9.1f  %s -> %s" $name $slack $start $end]
+}
+
+lappend lines [format "%-24s %9s  %s" "worst path" "slack" "startpoint -> endpoint"]
+lappend lines [path_row "flat setup" [worst_path max]]
+lappend lines [path_row "flat hold" [worst_path min]]
+lappend lines ""
+
+# Each lane's context is every path that enters or leaves it through its
+# pins. One lane budget set takes setup from lane 0's context and hold
+# from lane 3's, so all four are reported.
+set figures [dict create setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns hold_tns_ps $hold_tns]
+dict set figures unannotated_nets $unannotated_count
+
+lappend lines [format "%-24s %9s  %s" "lane context" "slack" "startpoint -> endpoint"]
+foreach lane $lanes {
+  set entry_pins [get_pins -quiet $lane/* -filter "direction == input"]
+  set entry_pins [lsearch -all -inline -not -exact $entry_pins [get_pins $lane/clk]]
+  set exit_pins  [get_pins -quiet $lane/* -filter "direction == output"]
+  foreach {check label} {max setup min hold} {
+    set worst_in  [worst_path $check -through $entry_pins]
+    set worst_out [worst_path $check -through $exit_pins]
+    lappend lines [path_row "$lane $label in" $worst_in]
+    lappend lines [path_row "$lane $label out" $worst_out]
+    set context [expr {min([lindex $worst_in 0], [lindex $worst_out 0])}]
+    dict set figures [string range $lane 2 end]_context_${label}_wns_ps $context
+  }
+}
+lappend lines ""
+
+# ===========================================================================
 # Clock insertion and skew
 # ===========================================================================
 
-# Arrival at every flop and macro clock pin, midway between the early and
-# late edge as sign-off counts it, by partition instance and by macro.
-# A placed netlist has no tree, so the clock is then ideal and not measured.
+# Arrival at every flop and macro clock pin, with the 5% late derate, as
+# the insertion limit counts it. The midway arrival between early and late
+# is the one that partitions publish.
+proc arrival {pin edge} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set time ""
+    dict for {key value} [::clock_arrival::edges $vertex $edge $side] {
+      if {[lindex $key 2] eq $edge} {
+        set time [expr {$time eq "" ? $value : [tcl::mathfunc::$side $time $value]}]
+      }
+    }
+    if {$time eq ""} {
+      return {}
+    }
+    lappend found [sta::time_sta_ui $time]
+  }
+  return $found
+}
+
 proc arrival_row {name times} {
   set low  [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
@@ -202,47 +315,101 @@ proc arrival_row {name times} {
   return [format "%-44s %6d %9.1f %9.1f %9.1f %9.1f" $name [llength $times] $low $mean $high [expr {$high - $low}]]
 }
 
-set figures [dict create setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns hold_tns_ps $hold_tns]
-if {$extracted} {
-  set arrivals [dict create]
-  dict for {clock pins} [::clock_arrival::latencies $macro_masters] {
-    dict for {pin corners} $pins {
-      dict lappend arrivals [region [get_full_name $pin]] [sta::time_sta_ui [lindex [dict values $corners] 0]]
-    }
-  }
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
 
-  # Every clock pin of a macro counts, the write clock too.
-  set macro_arrivals [dict create]
-  foreach master $macro_masters {
-    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
-      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {![get_property $pin is_clock]} {
-          continue
-        }
-        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-          set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
-          dict lappend macro_arrivals [get_full_name $cell] $time
-          dict lappend arrivals [region [get_full_name $pin]] $time
-        }
+set late [dict create]
+set midway [dict create]
+set macro_late [dict create]
+set unclocked 0
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] in $macro_masters} {
+    continue
+  }
+  set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
+  if {$edge eq ""} {
+    continue
+  }
+  set times [arrival $pin $edge]
+  if {![llength $times]} {
+    incr unclocked
+    continue
+  }
+  set name [region [get_full_name $pin]]
+  dict lappend late $name [lindex $times 1]
+  dict lappend midway $name [mean $times]
+}
+
+# Every clock pin of a macro counts, the write clock too.
+foreach master $macro_masters {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        continue
       }
+      set times [arrival $pin rise]
+      if {![llength $times]} {
+        incr unclocked
+        continue
+      }
+      dict lappend macro_late [get_full_name $cell] [lindex $times 1]
+      dict lappend late [region [get_full_name $pin]] [lindex $times 1]
+      dict lappend midway [region [get_full_name $pin]] [mean $times]
     }
   }
+}
 
-  lappend lines [format "%-44s %6s %9s %9s %9s %9s" "clock sinks" sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
-  set all {}
-  foreach name $regions {
-    if {[dict exists $arrivals $name]} {
-      lappend lines [arrival_row $name [dict get $arrivals $name]]
-      lappend all {*}[dict get $arrivals $name]
+lappend lines [format "%-44s %6s %9s %9s %9s %9s" "late clock arrival" sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+set all {}
+foreach name $regions {
+  if {[dict exists $late $name]} {
+    lappend lines [arrival_row $name [dict get $late $name]]
+    lappend all {*}[dict get $late $name]
+  }
+}
+lappend lines [arrival_row flat $all] ""
+lappend lines [format "%-44s %6s %9s %9s %9s %9s" macro pins "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+foreach name [lsort [dict keys $macro_late]] {
+  lappend lines [arrival_row $name [dict get $macro_late $name]]
+}
+lappend lines ""
+
+# The top tree's share ends at the first cell inside each partition, and
+# the partition's own insertion, midway as published, is the rest.
+lappend lines [format "%-10s %14s %8s %14s %14s" partition "pin (ps)" "budget" "own (ps)" "published (ps)"]
+dict for {instance master} $partitions {
+  set entry_times {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $instance/clk] -filter "direction == input && is_hierarchical == 0"] {
+    set times [arrival $pin rise]
+    if {[llength $times]} {
+      lappend entry_times [mean $times]
     }
   }
-  lappend lines [arrival_row flat $all] ""
-  lappend lines [format "%-44s %6s %9s %9s %9s %9s" macro pins "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
-  foreach name [lsort [dict keys $macro_arrivals]] {
-    lappend lines [arrival_row $name [dict get $macro_arrivals $name]]
+  set published -
+  set view build/$master/abstract/${master}_$corner.rpt
+  if {[file exists $view]} {
+    set file [open $view]
+    regexp -line {^insertion\s+([0-9.]+)} [read $file] -> published
+    close $file
   }
-  lappend lines ""
+  if {![llength $entry_times] || ![dict exists $midway $instance]} {
+    lappend lines [format "%-10s %14s %8.0f %14s %14s" $instance - [dict get $pin_budgets $master] - $published]
+    continue
+  }
+  set entry [mean $entry_times]
+  set own [expr {[mean [dict get $midway $instance]] - $entry}]
+  lappend lines [format "%-10s %14.1f %8.0f %14.1f %14s" $instance $entry [dict get $pin_budgets $master] $own $published]
+}
+lappend lines ""
 
+if {$unclocked > 0} {
+  fail "$unclocked register or macro clock pins have no clock arrival"
+}
+if {![llength $all]} {
+  fail "no register or macro clock pin has a clock arrival"
+} else {
   set insertion [tcl::mathfunc::max {*}$all]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
   dict set figures clock_insertion_ps $insertion
@@ -253,9 +420,6 @@ if {$extracted} {
   if {$corner eq "slow" && $skew > $skew_limit} {
     fail [format "clock skew %.1f ps, limit %.0f ps" $skew $skew_limit]
   }
-} else {
-  lappend lines "clock insertion and skew are not measured, because a level was read without its tree and extraction" ""
-  fail "with a level read without parasitics and the clock ideal, no figure here is a sign-off figure"
 }
 
 # ===========================================================================

@@ -4,40 +4,49 @@
 # ===========================================================================
 
 import argparse
+import hashlib
 import json
 import re
 import sys
 from pathlib import Path
 
-LIMIT_PCT = 3.0
 TOP = "marietta_efe"
 PARTITIONS = ("efe_lane", "efe_tx")
-
-
-def fail(message):
-    print(f"FAIL: {message}")
-    sys.exit(1)
+LEVEL_LIMITS_PCT = {"efe_lane": 0.75, "efe_tx": 0.75, TOP: 2.25}
+SUM_LIMIT_PCT = 3.0
 
 
 class Missing(Exception):
     pass
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# A run counts only while every database it read is unchanged, since a
+# rebuilt layout has a drop of its own.
+def stale_databases(report):
+    databases = {path: digest for path, digest in report.get("inputs", {}).items() if path.endswith(".odb")}
+    if not databases:
+        return ["it names no database among its inputs"]
+    stale = []
+    for path, digest in sorted(databases.items()):
+        if not Path(path).is_file():
+            stale.append(f"{path} no longer exists")
+        elif sha256(path) != digest:
+            stale.append(f"{path} has changed since")
+    return stale
+
+
 # Worst drop of each rail in percent, from the items drop/NET of the ir
 # check, which must agree with the level's figure ir_drop_pct.
-def rail_drops(reports, level):
-    path = reports / level / "report.json"
-    if not path.is_file():
-        raise Missing(f"{path} does not exist, so {level} has had no sign-off run")
-    try:
-        report = json.loads(path.read_text())
-    except json.JSONDecodeError as error:
-        raise Missing(f"{path} cannot be read: {error}")
-
+def rail_drops(path, report):
     figure = report.get("figures", {}).get("ir_drop_pct")
-    if not isinstance(figure, (int, float)):
-        raise Missing(f"{path} has no figure ir_drop_pct, so {level} has had no IR run")
-
     drops = {}
     for item in report.get("checks", {}).get("ir", {}).get("items", []):
         if not item.get("name", "").startswith("drop/"):
@@ -55,40 +64,91 @@ def rail_drops(reports, level):
     return drops
 
 
+# The level's own run folder comes first, then any other run of the same
+# design, newest first. The first with an IR figure on the current
+# database is taken.
+def level_run(runs, level):
+    candidates = [runs / level / "report.json"]
+    others = [path for path in runs.glob("*/report.json") if path not in candidates]
+    candidates += sorted(others, key=lambda path: path.stat().st_mtime, reverse=True)
+
+    reasons = []
+    for path in candidates:
+        if not path.is_file():
+            continue
+        try:
+            report = json.loads(path.read_text())
+        except json.JSONDecodeError as error:
+            reasons.append(f"{path} cannot be read: {error}")
+            continue
+        if report.get("top") != level:
+            continue
+        if not isinstance(report.get("figures", {}).get("ir_drop_pct"), (int, float)):
+            continue
+        stale = stale_databases(report)
+        if stale:
+            reasons.append(f"{path} is of another layout ({'; '.join(stale)})")
+            continue
+        return path, rail_drops(path, report)
+
+    if not reasons:
+        raise Missing(f"no sign-off run of {level} under {runs} has an IR figure")
+    raise Missing(f"no sign-off run of {level} has an IR figure on its current database: {'; '.join(reasons)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reports", default="build/signoff", type=Path,
-                        help="folder that holds LEVEL/report.json for every level")
-    reports = parser.parse_args().reports
+    parser.add_argument("--runs", default="build/signoff", type=Path,
+                        help="folder of sign-off runs, each with its report.json")
+    runs = parser.parse_args().runs
 
     levels = {}
     missing = []
     for level in (TOP,) + PARTITIONS:
         try:
-            levels[level] = rail_drops(reports, level)
+            path, drops = level_run(runs, level)
         except Missing as error:
             missing.append(str(error))
+            continue
+        levels[level] = drops
+        print(f"{level:<13} {path}")
+
+    failures = []
+    for level, drops in levels.items():
+        for rail, drop in sorted(drops.items()):
+            print(f"FIGURE ir_split_{level}_{rail}_pct {drop:.3f}")
+            if drop > LEVEL_LIMITS_PCT[level]:
+                failures.append(f"{level} drops {drop:.3f} % on {rail}, more than its {LEVEL_LIMITS_PCT[level]} %")
     if missing:
-        fail("; ".join(missing))
+        for message in missing + failures:
+            print(f"FAIL: {message}")
+        sys.exit(1)
 
     # The top's worst drop on a rail stands for its drop at the partition's
     # pins, which it bounds.
+
     top = levels[TOP]
     rows = []
     for partition in PARTITIONS:
         for rail, drop in sorted(levels[partition].items()):
             if rail not in top:
-                fail(f"{TOP} has no drop for the rail {rail} of {partition}")
+                failures.append(f"{TOP} has no drop for the rail {rail} of {partition}")
+                continue
             rows.append((rail, partition, drop, top[rail], drop + top[rail]))
 
+    print()
     print(f"{'rail':<8} {'partition':<10} {'partition (%)':>13} {'top (%)':>8} {'sum (%)':>8} {'limit (%)':>9}")
     for rail, partition, drop, top_drop, total in rows:
-        print(f"{rail:<8} {partition:<10} {drop:>13.3f} {top_drop:>8.3f} {total:>8.3f} {LIMIT_PCT:>9.2f}")
+        print(f"{rail:<8} {partition:<10} {drop:>13.3f} {top_drop:>8.3f} {total:>8.3f} {SUM_LIMIT_PCT:>9.2f}")
+        if total > SUM_LIMIT_PCT:
+            failures.append(f"{partition} and the top drop {total:.3f} % on {rail}, more than {SUM_LIMIT_PCT} %")
 
-    worst = max(rows, key=lambda row: row[4])
-    print(f"FIGURE ir_split_worst_pct {worst[4]:.3f}")
-    if worst[4] > LIMIT_PCT:
-        fail(f"{worst[1]} and the top drop {worst[4]:.3f} % on {worst[0]}, more than {LIMIT_PCT} %")
+    if rows:
+        print(f"FIGURE ir_split_worst_pct {max(row[4] for row in rows):.3f}")
+    for message in failures:
+        print(f"FAIL: {message}")
+    if failures:
+        sys.exit(1)
     print("PASS")
 
 

@@ -26,14 +26,21 @@ file mkdir [file dirname $::env(NETLIST)]
 write_verilog -remove_cells $physical $::env(NETLIST)
 
 # A net that keeps a port bit's name after the port has moved to another
-# net is written under that name, which joins it to the port in the netlist.
+# net is written under that name, which joins it to the port in the
+# netlist and shorts two drivers, so no netlist of such a database is kept.
 set ports [dict create]
 foreach bterm [[ord::get_db_block] getBTerms] {
   dict set ports [$bterm getName] 1
 }
+set joined 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
   if {[dict exists $ports $name] && [[ord::get_db_block] findBTerm $name] ni [$net getBTerms]} {
-    puts "WARNING: net $name is not on the port $name, but the netlist joins them"
+    puts "FAIL: net $name is not on the port $name, but the netlist joins them"
+    incr joined
   }
+}
+if {$joined} {
+  file delete $::env(NETLIST)
+  exit 1
 }

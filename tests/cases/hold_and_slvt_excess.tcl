@@ -1,7 +1,7 @@
 # ===========================================================================
 # hold_and_slvt_excess.tcl : lane database over both share limits
 # ===========================================================================
-read_db build/efe_lane/5_place.odb
+read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -10,12 +10,21 @@ proc area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
 
+proc has_signal {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Every third logic cell goes to its SLVT twin, a third of the cells.
 set cell_area 0.0
 set index 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || ![has_signal $master]} {
     continue
   }
   set cell_area [expr {$cell_area + [area $master]}]
@@ -31,7 +40,7 @@ foreach inst [$block getInsts] {
 set delay [$db findMaster HB4xp67_ASAP7_75t_R]
 set added 0.0
 for {set index 0} {$added < 0.1 * $cell_area} {incr index} {
-  odb::dbInst_create $block $delay hold$index
+  odb::dbInst_create $block $delay hold_fault$index
   set added [expr {$added + [area $delay]}]
 }
 

@@ -1,7 +1,7 @@
 # ===========================================================================
 # scan_enable_tied.tcl : lane database with one flop out of shift
 # ===========================================================================
-read_db build/efe_lane/5_place.odb
+read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 
 # The release head's top bit takes its D input in shift too, so the lane's
