@@ -255,6 +255,17 @@ $(OUT)/abstract/$(LEVEL)_fast.rpt: $(OUT)/abstract/$(LEVEL)_slow.rpt
 $(OUT)/abstract/$(LEVEL)_typical.rpt: $(OUT)/abstract/$(LEVEL)_fast.rpt
 	CORNER=typical $(call RUN_OPENROAD,8_views_typical,views)
 
+# Views of the placed partition, which CI's top placement reads in place of
+# the routed ones, under a folder of their own.
+PLACED_VIEWS := $(BUILD)/placed_views
+.PHONY: placed-views
+placed-views: $(OUT)/5_place.odb
+	mkdir -p $(PLACED_VIEWS)/$(LEVEL)/abstract
+	for corner in slow fast typical; do \
+	  CORNER=$$corner VIEW_STAGE=5_place VIEW_DIR=$(PLACED_VIEWS)/$(LEVEL)/abstract \
+	    $(call RUN_OPENROAD,5_views_$$corner,views) || exit 1; \
+	done
+
 # ===========================================================================
 # Checks
 # ===========================================================================
@@ -301,3 +312,6 @@ include flow/checks.mk
 
 # Whole rebuild and sign-off
 include flow/signoff.mk
+
+# Hand-off views
+include flow/handoff.mk

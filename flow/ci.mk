@@ -66,12 +66,15 @@ ci-tx:
 	$(SIGNOFF) run signoff/efe_tx.toml --early $(BUILD)/efe_tx/5_place.odb
 	$(MAKE) ci-tx-floorplan-fault
 
+# CI routes no partition, so the top is placed on the placed partitions'
+# views, which stand in a folder of their own.
 ci-top:
-	$(MAKE) abstracts
-	$(MAKE) LEVEL=marietta_efe place
+	$(MAKE) LEVEL=efe_lane placed-views
+	$(MAKE) LEVEL=efe_tx placed-views
+	$(MAKE) LEVEL=marietta_efe place PARTITION_BUILD=$(PLACED_VIEWS)
 	$(SIGNOFF) run signoff/marietta_efe.toml --early $(BUILD)/marietta_efe/5_place.odb
-	$(MAKE) LEVEL=marietta_efe check-floorplan
-	$(MAKE) ci-top-floorplan-fault
+	$(MAKE) LEVEL=marietta_efe check-floorplan PARTITION_BUILD=$(PLACED_VIEWS)
+	$(MAKE) ci-top-floorplan-fault PARTITION_BUILD=$(PLACED_VIEWS)
 
 ci-floorplan-fault:
 	mkdir -p $(BUILD)/fault

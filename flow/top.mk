@@ -12,54 +12,18 @@ view_dir = $(PARTITION_BUILD)/$(1)/abstract
 # ===========================================================================
 # Partition views
 # ===========================================================================
-
-# Every corner of a view comes from the same placed database. The fast and
-# typical libraries are the slow list with the corner swapped, macros
-# unchanged.
-ABSTRACT_SOURCE   ?= 5_place
-ABSTRACT_TCL      := $(FLOW_DIR)/top/abstract.tcl
-SLOW_LIB_FILES    := $(LIB_FILES)
-FAST_LIB_FILES    := $(subst _SS_,_FF_,$(LIB_FILES))
-TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
-
-# One corner of one partition's view: partition, corner, libraries.
-write_view = LEVEL=$(1) CORNER=$(2) LIBS="$(3)" \
-  SOURCE_ODB=$(PARTITION_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb SDC=constraints/$(1).sdc \
-  ABSTRACT_DIR=$(call view_dir,$(1)) \
-  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
-  -log $(call view_dir,$(1))/$(1)_$(2).log $(ABSTRACT_TCL)
-
-# The slow view comes first with the LEF, and the other corners follow one
-# at a time, so that no two corners share a session.
-define partition_views
-$(call view_dir,$(1))/$(1)_slow.lib: $(PARTITION_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_TCL) constraints/$(1).sdc
-	mkdir -p $(call view_dir,$(1))
-	$$(call write_view,$(1),slow,$$(SLOW_LIB_FILES))
-
-$(call view_dir,$(1))/$(1).lef: $(call view_dir,$(1))/$(1)_slow.lib
-	test -f $$@
-
-$(call view_dir,$(1))/$(1)_fast.lib: $(call view_dir,$(1))/$(1)_slow.lib
-	$$(call write_view,$(1),fast,$$(FAST_LIB_FILES))
-
-$(call view_dir,$(1))/$(1)_typical.lib: $(call view_dir,$(1))/$(1)_fast.lib
-	$$(call write_view,$(1),typical,$$(TYPICAL_LIB_FILES))
-endef
-
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
-
+# A partition's final stage writes its LEF and one timing view a corner
+# from the routed and extracted database, and each corner's report holds
+# the insertion that the partition publishes. The top never rebuilds a
+# partition whose views exist, and makes its final stage when they don't.
 PARTITION_LEFS         := $(foreach p,$(PARTITIONS),$(call view_dir,$(p))/$(p).lef)
 PARTITION_SLOW_LIBS    := $(foreach p,$(PARTITIONS),$(call view_dir,$(p))/$(p)_slow.lib)
 PARTITION_FAST_LIBS    := $(foreach p,$(PARTITIONS),$(call view_dir,$(p))/$(p)_fast.lib)
 PARTITION_TYPICAL_LIBS := $(foreach p,$(PARTITIONS),$(call view_dir,$(p))/$(p)_typical.lib)
 
-# Views are made at the top's own level, where the partitions' databases
-# are plain inputs and never rebuilt from here.
 .PHONY: abstracts views
 abstracts:
 	$(MAKE) LEVEL=$(TOP) views
-
-views: $(PARTITION_LEFS) $(PARTITION_FAST_LIBS) $(PARTITION_TYPICAL_LIBS)
 
 # ===========================================================================
 # Top level
@@ -69,6 +33,15 @@ RTL_marietta_efe := $(RTL_DIR)/efe_pkg.sv $(RTL_DIR)/marietta_efe.sv \
                     $(sort $(wildcard $(RTL_DIR)/top_*.sv))
 
 ifeq ($(LEVEL),$(TOP))
+
+define partition_views
+$(addprefix $(call view_dir,$(1))/$(1),.lef _slow.lib _fast.lib _typical.lib _chains.txt _slow.rpt _fast.rpt):
+	$(MAKE) LEVEL=$(1) final
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+views: $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) $(PARTITION_TYPICAL_LIBS)
 
 # The partitions are black boxes in synthesis and hardened blocks after it,
 # timed by their slow views, and by their fast views where hold is repaired.
@@ -87,7 +60,13 @@ override RUN_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS
 
 $(OUT)/synth.v: $(PARTITION_SLOW_LIBS)
 $(OUT)/1_synth.odb: $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS)
-$(OUT)/5_place.odb: $(FLOW_DIR)/top/place.tcl $(LEVEL_DIR)/regions.tcl
+
+# Placement keeps the transmit buses whole, and every later stage routes
+# with the same global routing layers.
+TOP_ROUTING_TCL := $(FLOW_DIR)/top/routing.tcl
+
+$(OUT)/5_place.odb: $(FLOW_DIR)/top/place.tcl $(LEVEL_DIR)/regions.tcl $(TOP_ROUTING_TCL) \
+                    $(foreach p,$(PARTITIONS),$(call view_dir,$(p))/$(p)_chains.txt)
 
 # The top's tree balances its own flops and the partitions' clock pins
 # against the partitions' insertion, in steps of one delay buffer. Hold
@@ -99,8 +78,8 @@ HOLD_BUFFER_AREA               := 10
 HOLD_BUFFER_CELL               := HB4xp67_ASAP7_75t_R
 TOP_CLOCKS_TCL                 := $(FLOW_DIR)/top/clocks.tcl
 
-$(OUT)/6_cts.odb: $(FLOW_DIR)/top/cts.tcl $(TOP_CLOCKS_TCL) $(PARTITION_FAST_LIBS)
-$(OUT)/7_route.odb: $(FLOW_DIR)/top/route.tcl $(TOP_CLOCKS_TCL)
+$(OUT)/6_cts.odb: $(FLOW_DIR)/top/cts.tcl $(TOP_CLOCKS_TCL) $(TOP_ROUTING_TCL) $(PARTITION_FAST_LIBS)
+$(OUT)/7_route.odb: $(FLOW_DIR)/top/route.tcl $(TOP_CLOCKS_TCL) $(TOP_ROUTING_TCL)
 $(OUT)/final.odb: $(FLOW_DIR)/top/final.tcl $(TOP_CLOCKS_TCL)
 
 # The top's layout takes in each partition's own layout where one has been

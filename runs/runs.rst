@@ -24,6 +24,9 @@ run did not reach the stage that gives the figure.
    r02  94360df  marietta_efe  place    +84.1     0        -              -         -      2,201
    r03  ec88fe6  efe_lane      final    +223.4    0        +2.6 (FF)      0         0      1,581
    r03  ec88fe6  efe_tx        groute   +4.5      0        +4.8 (FF)      0         -      -
+   r04  2fb7687  efe_lane      final    +208.5    0        +8.3 (FF)      0         0      1,581
+   r04  -        efe_tx        groute   +55.7     0        +2.5 (FF)      537       -      -
+   r04  -        marietta_efe  groute   +63.2     0        +2.9 (FF)      0         -      -
    ===  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -31,3 +34,8 @@ Records:
 * r01: first placement of every level (``r01-first-placement.rst``).
 * r02: a third scan chain in ``efe_tx`` to balance the chains (``r02-balanced-chains.rst``).
 * r03: clock tree, routing and the lane's sign-off run (``r03-lane-signoff.rst``).
+* r04: both partitions rebuilt on the upright floorplan, the lane signed off
+  (``r04-upright-partitions.rst``, ``r04-lane-routed.png``). The rows of
+  ``efe_tx`` and the top were run on uncommitted, changing floorplans, so
+  they name no commit; the top was placed on the placed partitions' views,
+  and its figures are estimates.

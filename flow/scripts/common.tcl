@@ -157,7 +157,8 @@ proc port_bits {args} {
 }
 
 # Spreads pins evenly along one edge between two offsets in um, on the
-# tracks of M5 (north, south) or M4 (east, west), in the order given.
+# tracks of M5 (north, south) or M4 (east, west), in the order given. A
+# pin that rounds onto a track past either offset takes the track inside.
 proc place_pin_row {edge names from to} {
   set die [[ord::get_db_block] getDieArea]
   set pitch 0.048
@@ -168,6 +169,11 @@ proc place_pin_row {edge names from to} {
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
     set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    if {$along > $to} {
+      set along [expr {$along - $pitch}]
+    } elseif {$along < $from} {
+      set along [expr {$along + $pitch}]
+    }
     switch $edge {
       north {
         set layer M5

@@ -43,11 +43,20 @@ foreach inst [macros] {
 # Clock tree
 # ===========================================================================
 
+# A level may add options of its own in CTS_OPTIONS.
+set options {}
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set options $::env(CTS_OPTIONS)
+}
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$options
+
+# The tree's buffers are legalized before any branch is measured.
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -216,11 +225,12 @@ proc tree_order {net} {
 
 # The SI pin that a net reaches, past the buffers and inverters that
 # placement repair may have put on the way, which are collected in
-# passed.
+# passed. A scan port at a corner of the block reaches a far chain through
+# a few repeaters, so the search goes twelve cells deep.
 proc scan_input {net passed} {
   upvar $passed buffers
   set front [list $net]
-  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
     set next {}
     foreach net $front {
       foreach iterm [$net getITerms] {

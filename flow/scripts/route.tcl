@@ -17,6 +17,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 
+# A level's own reserve on single layers, as pairs of layer and share
+if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
+  foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
 # Global routing stops on congestion, so a run that overflows ends here.
 global_route -congestion_report_file $reports/7_route_congestion.rpt -verbose
 

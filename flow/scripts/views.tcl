@@ -10,7 +10,17 @@ set corner $::env(CORNER)
 set views  $out/abstract
 file mkdir $views
 
-read_db $out/final.odb
+# CI places the top on views of the placed partitions, written to a folder
+# of their own, with estimated parasitics and the placed clock net standing
+# in for the tree. Everything else reads the routed database.
+set stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+  set views $::env(VIEW_DIR)
+  file mkdir $views
+}
+
+read_db $out/$stage.odb
 foreach lib $::env([dict get {slow LIB_FILES fast LIB_FILES_FAST typical LIB_FILES_TYPICAL} $corner]) {
   read_liberty $lib
 }
@@ -22,7 +32,12 @@ set ::sdc_mode func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $out/final.spef
+if {$stage eq "final"} {
+  read_spef $out/final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # ===========================================================================
 # Views
@@ -36,7 +51,7 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 set file [open $views/${level}_$corner.rpt w]
 puts $file "level        $level"
 puts $file "corner       $corner"
-puts $file "source       final.odb, extracted parasitics"
+puts $file [format "source       %s.odb, %s parasitics" $stage [expr {$stage eq "final" ? "extracted" : "estimated"}]]
 puts $file [format "setup wns    %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $file [format "insertion    %.1f ps (mean clock arrival at the registers, published)" [mean_clock_arrival clk]]
 puts $file [format "hold wns     %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -48,10 +63,10 @@ close $file
 
 # The top balances its chains against these {scan_in bit, flops} pairs. A
 # chain is followed from SI to QN, past any buffer or inverter that repair
-# put between two flops.
+# put between two flops or on the way from a scan port at a corner.
 proc next_scan_input {net} {
   set front [list $net]
-  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
     set next {}
     foreach net $front {
       foreach iterm [$net getITerms] {

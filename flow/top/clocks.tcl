@@ -29,10 +29,14 @@ proc top_layout {} {
   return $layout
 }
 
-# Region of a point: strip, spine, east or channels.
+# Region of a point: strip, spine, north (either corner beside efe_tx),
+# east or channels.
 proc region_at {layout x y} {
   if {$y < [dict get $layout lanes_bottom]} {
     return strip
+  }
+  if {$y >= [dict get $layout tx_bottom]} {
+    return north
   }
   if {$y >= [dict get $layout lanes_top]} {
     return spine
@@ -153,8 +157,8 @@ proc clock_tree_paths {lib} {
 # the group's first buffer, or in front of the lane's clock pin. Each round
 # adds or takes back one buffer a group where that brings the group nearer
 # the target by more than half a step, and measures the step. The target
-# stays that of the latest group before the first round, so that an
-# overshoot never raises it.
+# is the latest group that has no delay buffer to give back, taken before
+# the first round, so that an overshoot never raises it.
 
 # The groups, found in the tree by name: each strip branch, each tap, each
 # lane's clock pin and the tap of efe_tx, with the flops below a flop
@@ -321,7 +325,8 @@ proc balance_round {} {
 proc balance_clock {rounds} {
   clock_groups
   set ::before  [arrivals]
-  set ::target  [tcl::mathfunc::max {*}[dict values $::before]]
+  set fixed     [dict filter $::before script {group arrival} {expr {[delay_count $group] == 0}}]
+  set ::target  [tcl::mathfunc::max {*}[dict values $fixed]]
   set ::steps   [dict map {group arrival} $::before {expr {2.0 * $::env(CLOCK_BALANCE_TOLERANCE)}}]
   set ::ways    [dict map {group arrival} $::before {expr {0}}]
   set ::current $::before
@@ -408,7 +413,7 @@ proc report_top_clock {stage} {
   lappend lines [format "%-8s %-10s %6s %9s %9s %9s %9s" corner region sinks "min" "mean" "max" "spread"]
   set flat [dict create]
   foreach corner {slow fast} {
-    foreach region {strip spine east channels top} {
+    foreach region {strip spine east north channels top} {
       if {![dict exists $times $corner,$region]} {
         continue
       }

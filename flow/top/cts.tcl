@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/top/clocks.tcl
+source $::env(FLOW_DIR)/top/routing.tcl
 
 read_corner_libraries
 read_db $out/5_place.odb
@@ -63,6 +64,7 @@ foreach iterm [$clock_net getITerms] {
     strip    { set group strip_[nearest_branch $x] }
     east     { set group east }
     spine    { set group [expr {$x < $middle ? "spine_west" : "spine_east"}] }
+    north    { set group [expr {$x < $middle ? "north_west" : "north_east"}] }
     channels { set group [expr {$y < $halfway ? "strip_[nearest_branch $x]" : ($x < $middle ? "spine_west" : "spine_east")}] }
   }
   dict lappend members $group $iterm
@@ -89,19 +91,21 @@ proc clock_buffer {name x y input output} {
   return $net
 }
 
-# The port net crosses the transmit strip on M7 to the root buffer at the
-# top of the spine. Beside the root, a tap of its own drives efe_tx, whose
-# clock pin lies under the clk pin, back across the strip on M7. The tap
-# lets the top delay efe_tx like any other partition.
+# The clock pin stands in the north-east corner, beside efe_tx, and its net
+# runs down the corner to the root buffer at the east end of the spine.
+# efe_tx's clock pin lies on its south edge near the middle, and its tap
+# stands under it in the spine, fed from the root alone, because efe_tx's
+# own tree is the longest and every other group is delayed to match it.
 set spine_bottom [expr {[dict get $layout lanes_top] + 1.0}]
 set spine_top    [expr {[dict get $layout tx_bottom] - 1.0}]
 set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 set port_x       [um [[[lindex [$clock_port getBPins] 0] getBBox] xCenter]]
 
 set root_net [clock_buffer clock_root $port_x $spine_top $clock_net clock_trunk]
-set tx_net   [clock_buffer clock_tap_tx [expr {$port_x + 2.0}] $spine_top $clock_net clock_tx]
 foreach iterm $partition_pins {
   if {[[$iterm getInst] getName] eq "u_tx"} {
+    set tx_x [um [[$iterm getBBox] xCenter]]
+    set tx_net [clock_buffer clock_tap_tx $tx_x $spine_top $root_net clock_tx]
     $iterm disconnect
     $iterm connect $tx_net
   }
@@ -197,15 +201,24 @@ report_balance 6_cts
 # ===========================================================================
 # Port budgets on the built tree
 # ===========================================================================
+# The constraints are read again, so that the port budgets count from the
+# mean arrival of the balanced tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_top_clock 6_cts_pre_repair
 
 # ===========================================================================
-# Repair
+# Repair on global routes
 # ===========================================================================
+# The routed trunks and strip branches come out 20 to 35 ps later at the
+# fast corner than the placement estimate has them, so both repairs see
+# global routes. Hold repaired on the estimate left 1,036 endpoints failing
+# at the fast corner once routed, with the share spent.
+global_route_layers
+global_route -congestion_report_file $reports/6_cts_congestion.rpt
+estimate_parasitics -global_routing
+report_top_clock 6_cts_pre_repair
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 # SLVT is freed only when setup still fails without it.
@@ -216,24 +229,28 @@ if {!$::env(ALLOW_SLVT) && [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
 
-# The HB delay cells are freed for hold repair alone.
+# The HB delay cells and the transmit buses are freed for hold repair
+# alone. A repair that reaches the share stops with RSZ-0060. The flow
+# goes on, and the hold misses that are left stand in the corner report.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-# A repair that reaches the share stops with RSZ-0060. The flow goes on,
-# and the hold misses that are left stand in the corner report.
+keep_transmit_buses 0
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent [hold_buffer_percent]} message]} {
   puts "hold repair stopped at the hold buffer share: $message"
 }
+keep_transmit_buses 1
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # ===========================================================================
 # Detailed placement
 # ===========================================================================
+global_route -start_incremental
 detailed_placement
 optimize_mirroring
+global_route -end_incremental -congestion_report_file $reports/6_cts_congestion_repair.rpt
 check_placement -verbose
 global_connect
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage 6_cts
 report_top_clock 6_cts
 report_corners 6_cts

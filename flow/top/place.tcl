@@ -2,6 +2,7 @@
 # place.tcl : top placement, scan chains through partitions, repair
 # ===========================================================================
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/top/routing.tcl
 
 load_design $out/4_scan.odb
 set block [ord::get_db_block]
@@ -10,11 +11,14 @@ set block [ord::get_db_block]
 remove_buffers
 
 # ===========================================================================
-# Port strip
+# Port strip and fences
 # ===========================================================================
 # The port registers are placed under their pins and held there while the
-# rest is placed around them.
+# rest is placed around them, and the fences take their units' registers.
 source $::env(LEVEL_DIR)/regions.tcl
+
+# Transmit buses
+puts "transmit buses: [keep_transmit_buses 1] nets kept whole across the lanes"
 
 # ===========================================================================
 # Global placement
@@ -24,6 +28,18 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Repair may size the port registers and legalization may shift them.
 foreach entry $port_registers {
   [lindex $entry 1] setPlacementStatus PLACED
+}
+
+# The fences go once their registers are placed. The legalizer admits no
+# other cell inside a region, and the regions also hold repair buffers and
+# the clock tree.
+foreach entry $fences {
+  lassign $entry region group members
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 
 # ===========================================================================
@@ -52,13 +68,19 @@ foreach start $chain_starts {
   lappend partition_lengths $length
 }
 
+# Registers above the lanes come first, west to east, and the strip's last,
+# so that the lane and efe_tx chains take theirs from the spine near their
+# own scan pins, and chain 7 takes the rest with the strip. The lanes stand
+# between the strip and the spine, and a chain crosses them only where it
+# passes from one to the other.
 set registers {}
 foreach inst [$block getInsts] {
   if {[is_scan_flop [$inst getMaster]]} {
-    lappend registers [list [lindex [$inst getLocation] 0] $inst]
+    lassign [$inst getLocation] x y
+    lappend registers [list [expr {$y < [dbu $lanes_bottom]}] $x $inst]
   }
 }
-set registers [lsort -integer -index 0 $registers]
+set registers [lsort -integer -index 0 [lsort -integer -index 1 $registers]]
 
 # Each chain's share of top registers fills it up to a common length, the
 # shortest that takes every register, so the longest chain is as short as
@@ -108,10 +130,17 @@ set scan_ins  [port_bits scan_in]
 set scan_outs [port_bits scan_out]
 set next 0
 for {set chain 0} {$chain < 8} {incr chain} {
-  set slice {}
+  set above {}
+  set strip {}
   foreach entry [lrange $registers $next [expr {$next + [lindex $shares $chain] - 1}]] {
-    lappend slice [lindex $entry 1]
+    lassign $entry in_strip x inst
+    if {$in_strip} {
+      lappend strip $inst
+    } else {
+      lappend above $inst
+    }
   }
+  set slice [concat [chain_order $above] [chain_order $strip]]
   incr next [lindex $shares $chain]
 
   # The chain enters the top after its partition, or at its scan_in pin.
@@ -127,7 +156,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
 
-  foreach inst [chain_order $slice] {
+  foreach inst $slice {
     set input [$inst findITerm SI]
     $input disconnect
     $input connect $previous
@@ -143,7 +172,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $left rename "scan_chain${chain}_inner"
   }
   $bterm connect $previous
-  puts "chain $chain: [lindex $partition_lengths $chain] partition and [llength $slice] top registers"
+  puts "chain $chain: [lindex $partition_lengths $chain] partition and [llength $slice] top registers, [llength $strip] in the strip"
 }
 
 # The RTL's tie on scan_out[7:6] is left without a load.

@@ -4,10 +4,10 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/top/clocks.tcl
+source $::env(FLOW_DIR)/top/routing.tcl
 
 load_built_design $out/6_cts.odb
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 
 # ===========================================================================
 # Partition keep-outs
@@ -38,67 +38,56 @@ foreach inst [macros] {
 }
 close $file
 
+# M7 runs north to south over a partition, so a wire just inside a
+# partition's east or west edge lands its vias to M6 inside the keep-outs.
+# In the first routing the router ran ingress nets along efe_tx's east edge
+# this way, which left seven M6 shorts that no iteration removed. A band of
+# M7 along those edges keeps the wires out.
+set band [dbu 0.4]
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach inst [macros] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $band}] [$box yMax]
+  odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $band}] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # ===========================================================================
 # Global route
 # ===========================================================================
-# Signals route on M2 to M7 and the clock on M4 to M7. M1 serves only for
-# pin access inside the cells, and M8 and M9 carry the power mesh alone.
-#
-# The global router takes the top routing layer over a partition as
-# blocked when the layer below it is blocked there, so with M7 on top no
-# net could cross a partition. It therefore gets M8 as well, with no
-# capacity, and M8 is taken back before detailed routing. M7 keeps all of
-# its tracks, since the crossings over efe_tx meet in the gap between two
-# straps under the clock, reset and scan pins.
-set top_layer  $::env(MAX_ROUTING_LAYER)
-set mesh_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
-set lower_top  [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] - 1}]] getName]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$mesh_layer -clock M4-$mesh_layer
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$lower_top $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment $top_layer 0
-set_global_routing_layer_adjustment $mesh_layer 1.0
+global_route_layers
 
-# A few dozen edges stay over capacity where the clock, reset and scan
-# nets cross efe_tx to the buffers under their pins, however long the
-# router works on them, so the run goes on to the detailed router, which
-# routes them straight on M7. The overflow stands in the log and in the
-# congestion report.
-global_route -allow_congestion -congestion_iterations 20 \
-  -congestion_report_file $reports/7_route_congestion.rpt -verbose
+# Any overflow stops the stage.
+global_route -congestion_report_file $reports/7_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners 7_route_global
 report_top_clock 7_route_global
 
 # ===========================================================================
-# Clock balance and repair on global routes
+# Repair on global routes
 # ===========================================================================
-# The tree was balanced on M5's wire figures, while the routes across
-# efe_tx and along the spine run on M6 and M7, so the groups are balanced
-# again on the global routes before any repair.
-global_route -start_incremental
-set clock_estimate {estimate_parasitics -global_routing}
-balance_clock 6
-report_balance 7_route
-
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
-# The HB delay cells serve hold repair alone, within what is left of the
-# share, as after the tree.
+# The HB delay cells and the transmit buses serve hold repair alone, within
+# what is left of the share, as after the tree. A repair that reaches the
+# share stops with RSZ-0060. The flow goes on, and the hold misses that are
+# left stand in the corner report.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-# A repair that reaches the share stops with RSZ-0060. The flow goes on,
-# and the hold misses that are left stand in the corner report.
+keep_transmit_buses 0
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent [hold_buffer_percent]} message]} {
   puts "hold repair stopped at the hold buffer share: $message"
 }
+keep_transmit_buses 1
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_corners 7_route_repair
+report_top_clock 7_route_repair
 
 # ===========================================================================
 # Filler cells
@@ -112,7 +101,7 @@ global_connect
 # ===========================================================================
 # Detailed route
 # ===========================================================================
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -output_drc $reports/7_route_drc.rpt \
   -drc_report_iter_step 5 \

@@ -9,19 +9,23 @@ set macro_halo 0.54
 # Partitions
 # ===========================================================================
 # Lanes stand west to east on the port strip, one channel apart, so that
-# lane i sits above link i's pins. The transmit partition spans the die
-# north of the spine. All five are upright (R0) and fixed.
+# lane i sits above link i's pins. efe_tx stands north of the spine,
+# centred over the lane row, with each link's pins over its own lane. All
+# five are upright (R0) and fixed.
 set block [ord::get_db_block]
 set partitions {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set x [expr {$lane * $lane_pitch}]
-  place_macro -macro_name u_lane$lane -location [list $x $strip_height] -orientation R0 -exact
+  place_macro -macro_name u_lane$lane -location [list $x $lanes_y] -orientation R0 -exact
   lappend partitions [$block findInst u_lane$lane]
 }
 
-set tx_bottom [expr {$strip_height + $lane_height + $spine_height}]
-place_macro -macro_name u_tx -location [list 0 $tx_bottom] -orientation R0 -exact
-lappend partitions [$block findInst u_tx]
+# efe_tx reaches the north edge, beyond the core's row margin, where
+# place_macro refuses it, so it is placed directly.
+set tx [$block findInst u_tx]
+$tx setOrient R0
+$tx setLocation [dbu $tx_x] [dbu $tx_y]
+lappend partitions $tx
 
 foreach inst $partitions {
   $inst setPlacementStatus FIRM
@@ -30,8 +34,9 @@ foreach inst $partitions {
 # ===========================================================================
 # Routing keep-outs
 # ===========================================================================
-# The top crosses a partition on M7 only. The blockages stop short of each
-# partition's edge by the pin depth, so that its edge pins stay reachable.
+# The top crosses a partition on M7 only, and keeps every M7 track there.
+# The blockages stop short of each partition's edge by the pin depth, so
+# that its edge pins stay reachable.
 set pin_depth 0.2
 foreach inst $partitions {
   set box [$inst getBBox]
@@ -53,5 +58,5 @@ foreach inst $partitions {
 for {set lane 0} {$lane < 4} {incr lane} {
   set box [[$block findInst u_lane$lane] getBBox]
   set left [um [$box xMax]]
-  create_blockage -soft -region [list $left [um [$box yMin]] [expr {$left + $lane_pitch - $lane_width}] [um [$box yMax]]]
+  create_blockage -soft -region [list $left [um [$box yMin]] [expr {$left + $channel}] [um [$box yMax]]]
 }

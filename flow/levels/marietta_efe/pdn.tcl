@@ -4,7 +4,7 @@
 
 # Rails and M5/M6 straps feed the top's own rows, as inside the partitions.
 # M7 straps cross the whole die and pick up the partitions' M6 supply pins.
-# M8 and M9 form the mesh that the bumps feed, sized for 2.5 W/mm2.
+# M8 and M9 form the mesh that the bumps feed.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 # Standard cell rails and lower straps
@@ -14,22 +14,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps over the partitions
-# The clock, reset and scan pins run down the middle of the die on M7
-# through the transmit partition, so the straps are offset to leave the
-# middle in the 7.7 um gap between a VSS strap and the next VDD strap.
-set m7_width   0.544
-set m7_spacing 2.0
-set m7_pitch   10.8
-set gap_centre [expr {2 * $m7_width + $m7_spacing + (($m7_pitch - 2 * $m7_width - $m7_spacing) / 2)}]
-set middle     [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 2}]
-set m7_offset  [expr {fmod($middle - $gap_centre + 10 * $m7_pitch, $m7_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+# A VDD and a VSS strap every 10.8 um take about a tenth of M7's tracks,
+# which leaves the transmit buses their straight drop across the lanes.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 10.8 -offset 2.0
 
 # Mesh
-# VDD and VSS straps alternate evenly, 1.6 um wide at 8.64 um, so that each
-# rail keeps about a fifth of both layers.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
+# The lanes draw about 7.5 W/mm2 over their own outline at the workload
+# (36.5 mW on 68 x 71 um), three to four times the die average, and the
+# mesh is sized for that. VDD and VSS straps alternate evenly, 1.6 um wide
+# at 5.4 um, so that each rail keeps about 30% of both layers. The top
+# routes no signal above M7, so the mesh takes both layers.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
 # Vias
 # V6 and V8 arrays take wider cut pitches than pdngen's default, which the

@@ -32,26 +32,17 @@ place_pin_row south $names $east_of_lanes [um [$die xMax]]
 # ===========================================================================
 # North edge
 # ===========================================================================
-# Clock, reset and scan enter in the middle of the north edge, above the
-# spine's centre. They cross the transmit partition, so they are on M7,
-# five tracks apart, in the gap that the top's M7 straps leave there.
-set names [concat \
-  [port_bits scan_in] [port_bits scan_en] [port_bits rst_n] \
-  [port_bits clk] \
-  [port_bits scan_out]]
-set track_offset 0.016
-set track_pitch  0.064
-set pitch  [expr {5 * $track_pitch}]
-set middle [expr {[um [$die xMax]] / 2}]
-set first  [expr {$middle - [lsearch $names clk] * $pitch}]
-set index  0
-foreach name $names {
-  set x [expr {$first + $index * $pitch}]
-  set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
-  place_pin -pin_name $name -layer M7 -location [list $x [expr {[um [$die yMax]] - $track_pitch}]] \
-    -pin_size {0.032 0.128} -force_to_die_boundary
-  incr index
-}
+# Clock, reset and scan enter in the north-east corner, east of efe_tx,
+# where the top owns every layer, so no net from them crosses a partition.
+# The clock pin stands in the middle of the group, over the clock root.
+set tx_east [um [[[$block findInst u_tx] getBBox] xMax]]
+set corner_margin 4.0
+set group_width   20.0
+set names [concat [port_bits scan_in] [port_bits scan_en] [port_bits rst_n] \
+  [port_bits clk] [port_bits scan_out]]
+set west [expr {$tx_east + $corner_margin}]
+set east [expr {min($west + $group_width, [um [$die xMax]] - $corner_margin)}]
+place_pin_row north $names $west $east
 
 # The order as placed, for freezing with the RTL
 write_pin_placement $out/pin_placement.tcl

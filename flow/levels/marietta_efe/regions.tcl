@@ -24,9 +24,11 @@ set tx_bottom    [um [$tx_box yMin]]
 set core_bottom  [um [[$block getCoreArea] yMin]]
 
 set regions [dict create]
-dict set regions strip [list 0 $core_bottom $die_right $lanes_bottom]
-dict set regions east  [list [expr {[lindex $lane_boxes 3 2] + $channel}] $lanes_bottom $die_right $lanes_top]
-dict set regions spine [list 0 $lanes_top $die_right $tx_bottom]
+dict set regions strip      [list 0 $core_bottom $die_right $lanes_bottom]
+dict set regions east       [list [expr {[lindex $lane_boxes 3 2] + $channel}] $lanes_bottom $die_right $lanes_top]
+dict set regions spine      [list 0 $lanes_top $die_right $tx_bottom]
+dict set regions north_west [list 0 $tx_bottom [um [$tx_box xMin]] [um [[$block getCoreArea] yMax]]]
+dict set regions north_east [list [um [$tx_box xMax]] $tx_bottom $die_right [um [[$block getCoreArea] yMax]]]
 
 # ===========================================================================
 # Port registers
@@ -171,3 +173,47 @@ foreach entry [lsort -integer -index 0 $port_registers] {
   dict set occupied $y [lsort -integer -index 0 [dict get $occupied $y]]
 }
 puts "port strip: [llength $port_registers] registers placed under their pins"
+
+# ===========================================================================
+# Fences
+# ===========================================================================
+# A fence holds the registers of a unit in its region through global
+# placement, and their logic follows them. Other cells may be placed in the
+# region too. The port registers are already fixed in the strip and join
+# no fence. place.tcl removes the fences before legalization.
+proc fence {name box patterns} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![is_flop [$inst getMaster]] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {![llength $members]} {
+    error "no registers for the $name fence"
+  }
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "$name fence: [llength $members] registers"
+  return [list $region $group $members]
+}
+
+# The configuration decoder and the ingress stations' efe_tx side stand in
+# the north-east corner, beside efe_tx's ingress pins. The merge allocator
+# and the egress registers stand in the east region, above the egress
+# ports and at the east end of the AND-OR chains.
+set fences [list \
+  [fence north_east [dict get $regions north_east] {*u_config_decoder.* *u_ingress_station.tx_*}] \
+  [fence east [dict get $regions east] {u_merge.* merge_out_data* merge_out_valid*}]]

@@ -10,38 +10,43 @@ acknowledges it and replays it when acknowledgments stop. The design is a
 top level with four receive lanes (`efe_lane`) and one transmit partition
 (`efe_tx`), 22 SRAM macros in all.
 
-![Placed top level with each partition's placement (run r01)](runs/r01-first-placement.png)
+![Routed receive lane, SIGNOFF PASS (run r04)](runs/r04-lane-routed.png)
 
-The design is **not signed off**. The full RTL, its testbench and every
-level placed on its floorplan are done. The receive lane has been routed
-and passes every sign-off check but the run record (run r03). The transmit
-partition has its clock tree and a clean global route, but detailed
-routing stops on a pin of an outstanding table in R90 (DRT-0073), and the
-top has a clock tree but does not route yet.
+The design is **not signed off**. The floorplan was re-planned with every
+SRAM upright (Marietta-EFE specification, section 3). On it the receive
+lane is routed and gives `SIGNOFF PASS` with its figures recorded in
+`runs/signoff.csv` (run r04). The transmit partition is placed with its
+tables upright and has a clock tree, but its global route still overflows
+where link pins pass under the tables, so it has no routed database. The
+top is placed on the placed partitions' views and routes globally with no
+overflow on them, but it cannot be finished before a routed `efe_tx`
+exists. The RTL is not frozen yet. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures below come from runs r01 and r02 (placement, commits 080e81c
-and 94360df), run r03 (clock tree, routing and the lane's whole sign-off
-run, flow at commit ec88fe6) and the sign-off command's function checks,
+The lane's figures come from run r04 (its whole sign-off run, flow at
+commit 2fb7687). The other figures come from run r04's partial runs of
+`efe_tx` and the top (no commit, see `runs/runs.rst`), runs r01 to r03 on
+the earlier floorplan, and the sign-off command's function checks,
 which CI runs at every landing. Timing is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | placed WNS +258 ps lane, +58.8 ps transmit, +84.1 ps top | r01 and r02, placed, ideal clocks |
+| Clock | 900 MHz (1.111 ns) | lane +208.5 ps setup at SS (sign-off); transmit +55.7 ps and top +63.2 ps placed | r04 |
 | Egress throughput | at least 1.8 G events/s | 1.80018 G events/s | bench, `test=workload` |
 | Egress credit loop | within 9 cycles | 8 cycles | bench assertion |
 | Release to acknowledgment | within 8 cycles | 7 cycles | bench assertion |
-| Partition utilization | 52% | 52.3% lane, 51.7% transmit at scan; 54.8% and 53.8% placed | r01 |
-| Channels between partitions | at most 12 um | 10.04 um | r01 top floorplan |
-| Clock insertion | at most 595 ps | lane 214.6 ps mean at SS; flat not measured | r03, lane sign-off run |
-| Clock skew | at most 100 ps flat | lane 34.6 ps, transmit 34.4 ps after its tree; top tree 74.9 ps flat before routing | r03 |
-| Hold buffers | under 8% a partition, 10% flat | lane 1.67%, transmit 4.55% at global route, top's own 8.48% before routing | r03 |
-| SLVT cells | at most 25% | 0% | r01 and r02 |
-| Scan chains | balanced | eight chains of 2,619 flops | r02 floorplan check |
-| Static IR drop | at most 3% per rail (0.75% a partition) | lane 0.65%; top not measured | r03, lane sign-off run |
-| Hold at the fast corner | met | lane +2.6 ps; others not measured | r03, lane sign-off run |
+| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um), top placed only | r04 |
+| Partition utilization | 52% | lane 51.9% at scan, 57.8% after final; transmit 53.0% placed | r04 |
+| Channels between partitions | at most 12 um | 10.03 um | r04 top floorplan |
+| Clock insertion | at most 595 ps | lane 213.3 ps at SS; transmit 315.6 ps mean after its tree; flat not measured | r04 |
+| Clock skew | at most 100 ps flat | lane 25.4 ps; transmit 51.5 ps after its tree; top 86.2 ps on placed views | r04 |
+| Hold buffers | under 8% a partition, 10% flat | lane 2.60%; transmit 4.32% after its tree; top's own 7.60% on placed views | r04 |
+| SLVT cells | at most 25% | 0% | r04 |
+| Static IR drop | at most 3% per rail (0.75% a partition) | lane 0.664%; others not measured | r04, lane sign-off run |
+| Hold at the fast corner | met | lane +8.3 ps; others not measured | r04, lane sign-off run |
 
 ## Size
 
@@ -104,7 +109,9 @@ Other targets:
 | Command | Does |
 |---|---|
 | `make place-efe_lane`, `make place-efe_tx` | a partition through placement, into `build/LEVEL/` |
-| `make abstracts` | each partition's LEF and timing views, one corner per session |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each level and the project's checks (hours) |
+| `make checks` | the project's own checks on final databases: scan shift, shares, flat timing, IR split |
+| `make LEVEL=LEVEL placed-views` | a partition's views from its placed database, which CI's top placement reads |
 | `make place-marietta_efe` | the top through placement on the partitions' views |
 | `make check-LEVEL` | the constraint, supply and floorplan checks on a placed level |
 | `make early-LEVEL` | `signoff run --early` on a placed level |
