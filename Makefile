@@ -229,6 +229,25 @@ $(OUT)/4_scan.odb: $(OUT)/3_pdn.odb $(FLOW_DIR)/scripts/scan.tcl $(COMMON_TCL)
 $(OUT)/5_place.odb: $(OUT)/4_scan.odb $(FLOW_DIR)/scripts/place.tcl $(COMMON_TCL) $(SDC_FILE)
 	$(call RUN_OPENROAD,5_place,place)
 
+# Any script in the level's environment, for inspection outside the flow:
+# make LEVEL=... run-tcl TCL=path
+.PHONY: run-tcl
+run-tcl: | $(OUT)/logs
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $(TCL)
+
+# The placed floorplan is judged by a global route that may overflow, and
+# a picture of its congestion over the placement.
+.PHONY: judge
+judge: $(OUT)/reports/5_place_congestion.png
+
+$(OUT)/reports/5_place_congestion.csv: $(OUT)/5_place.odb $(FLOW_DIR)/scripts/judge_route.tcl $(COMMON_TCL)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(OUT)/logs/5_judge.log $(FLOW_DIR)/scripts/judge_route.tcl
+
+$(OUT)/reports/5_place_congestion.png: $(OUT)/reports/5_place_congestion.csv scripts/layout_picture.py
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def=$(OUT)/5_place.def -rd lefs="$(LEF_FILES)" \
+	  -rd heat=$< -rd out=$@ -rd pixels=1600
+
 $(OUT)/6_cts.odb: $(OUT)/5_place.odb $(FLOW_DIR)/scripts/cts.tcl $(COMMON_TCL) $(CORNERS_TCL) $(SDC_FILE)
 	$(call RUN_OPENROAD,6_cts,cts)
 

@@ -3,6 +3,7 @@
 # ===========================================================================
 # klayout -zz -r scripts/layout_picture.py -rd def=D -rd lefs="A B" -rd out=P
 #   [-rd blocks="efe_lane=LANE.def efe_tx=TX.def"] [-rd pixels=N]
+#   [-rd heat=ROUTING.csv]
 import os
 import re
 
@@ -47,6 +48,9 @@ kinds = {
     "macro":     (picture.layer(3, 0), 0xd08030),
     "cell":      (picture.layer(4, 0), 0x3060c0),
     "inner":     (picture.layer(5, 0), 0x70a050),
+    "heat50":    (picture.layer(6, 0), 0xf0e060),
+    "heat80":    (picture.layer(7, 0), 0xf09030),
+    "heat95":    (picture.layer(8, 0), 0xd02020),
 }
 
 # partitions drawn with their own placement where a DEF is given
@@ -65,6 +69,23 @@ for master, box in boxes:
             inner_kind = "macro" if inner_master.startswith("fake") else "inner"
             top.shapes(kinds[inner_kind][0]).insert(inner_box.moved(box.left, box.bottom))
 
+# routing congestion over the placement, from the global router's heat map
+# (gcell, usage in percent): 50 to 80, 80 to 95, and 95 and more
+# over the open area only, since a macro's obstruction reads as full usage
+if "heat" in globals():
+    obstructed = pya.Region()
+    for master, box in boxes:
+        if master.startswith("fake") or master.startswith("efe_"):
+            obstructed.insert(pya.Box.from_dbox(box.enlarged(0.3, 0.3) * (1 / picture.dbu)))
+    for row in open(heat).read().splitlines()[1:]:
+        x0, y0, x1, y1, usage = (float(value) for value in row.split(","))
+        gcell = pya.DBox(x0, y0, x1, y1)
+        if not obstructed.interacting(pya.Region(pya.Box.from_dbox(gcell * (1 / picture.dbu)))).is_empty():
+            continue
+        if usage >= 50:
+            kind = "heat95" if usage >= 95 else "heat80" if usage >= 80 else "heat50"
+            top.shapes(kinds[kind][0]).insert(gcell)
+
 # picture
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -80,6 +101,10 @@ while not layers.at_end():
     node.fill_color = color
     node.frame_color = 0x202020 if kind in ("die", "partition", "macro") else color
     node.dither_pattern = 1 if kind == "die" else 0
+    if kind == "cell" and "heat" in globals():
+        node.fill_color = node.frame_color = 0xb0c0e0
+    if kind.startswith("heat"):
+        node.frame_color = color
     node.width = 1
     view.set_layer_properties(layers, node)
     layers.next()

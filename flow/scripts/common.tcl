@@ -133,6 +133,21 @@ proc snap_down {value step} {
 # Floorplan helpers
 # ===========================================================================
 
+# Signals route on M2 to M6 and the tree on M4 to M6. M1 serves only for
+# pin access inside the cells, and nothing goes above M6, where the
+# partition's supply pins are. A level may keep its own reserve on single
+# layers, as pairs of layer and share in ROUTE_LAYER_ADJUSTMENTS.
+proc partition_route_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+  if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
+    foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $share
+    }
+  }
+}
+
 # Bits of the named ports in index order, a scalar as itself.
 proc port_bits {args} {
   set bits {}
@@ -159,10 +174,17 @@ proc port_bits {args} {
 # Spreads pins evenly along one edge between two offsets in um, on the
 # tracks of M5 (north, south) or M4 (east, west), in the order given. A
 # pin that rounds onto a track past either offset takes the track inside.
-proc place_pin_row {edge names from to} {
+# An east or west row may name M6 instead, on M6's tracks.
+proc place_pin_row {edge names from to {side_layer M4}} {
   set die [[ord::get_db_block] getDieArea]
   set pitch 0.048
   set offset 0.012
+  set side_size {0.096 0.024}
+  if {$side_layer eq "M6"} {
+    set pitch 0.064
+    set offset 0.016
+    set side_size {0.096 0.032}
+  }
   set count [llength $names]
   set step [expr {max($pitch, ($to - $from) / $count)}]
   set index 0
@@ -186,14 +208,14 @@ proc place_pin_row {edge names from to} {
         set size {0.024 0.096}
       }
       east {
-        set layer M4
+        set layer $side_layer
         set location [list [expr {[um [$die xMax]] - 0.048}] $along]
-        set size {0.096 0.024}
+        set size $side_size
       }
       west {
-        set layer M4
+        set layer $side_layer
         set location [list [expr {[um [$die xMin]] + 0.048}] $along]
-        set size {0.096 0.024}
+        set size $side_size
       }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary

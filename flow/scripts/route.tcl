@@ -10,19 +10,7 @@ load_built_design $out/6_cts.odb
 # Global route
 # ===========================================================================
 
-# Signals route on M2 to M6 and the tree on M4 to M6. M1 serves only for
-# pin access inside the cells, and nothing goes above M6, where the
-# partition's supply pins are.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-
-# A level's own reserve on single layers, as pairs of layer and share
-if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
-  foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $share
-  }
-}
+partition_route_layers
 
 # Global routing stops on congestion, so a run that overflows ends here.
 global_route -congestion_report_file $reports/7_route_congestion.rpt -verbose
@@ -46,7 +34,13 @@ proc repair_hold {} {
   estimate_parasitics -global_routing
 }
 
-repair_design
+# A level may keep a margin under the slew limits in SLEW_MARGIN percent,
+# because the detailed routes come out longer than the global ones.
+set slew_margin 0
+if {[info exists ::env(SLEW_MARGIN)]} {
+  set slew_margin $::env(SLEW_MARGIN)
+}
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold
 

@@ -6,19 +6,11 @@
 # whole row pairs, and as wide as the scan netlist's area needs at that
 # height. The die width is a multiple of 0.432 um (site and M5 pitch), and
 # its height a whole number of row pairs.
-#
-# A band of rows 2.16 um tall is then added under the tables. About 260
-# of link 3's pins lie east of table 3 and about 200 of link 0's under
-# table 0, and their wires leave sideways on M2, M4 and M6 under the
-# tables, where the global route overflowed by 44 to 79 with the halo
-# alone.
 set macro_halo   1.08
-set pin_band     2.16
 set table_height [um [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
 set margin       $::env(CORE_MARGIN)
-set sized_height [snap_up [expr {$table_height + 2 * $macro_halo}] 0.54]
-set width        [snap_up [expr {$core_area / $sized_height + 2 * $margin}] 0.432]
-set core_height  [expr {$sized_height + $pin_band}]
+set core_height  [snap_up [expr {$table_height + 2 * $macro_halo}] 0.54]
+set width        [snap_up [expr {$core_area / $core_height + 2 * $margin}] 0.432]
 set height       [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -30,16 +22,16 @@ initialize_floorplan -site asap7sc7p5t \
 # ===========================================================================
 
 # The top sets lane i at x = i * pitch, where the pitch is the lane's die
-# width and a 10 um channel on the 0.054 um grid, and centres this block
-# over the row of four lanes on the 0.432 um grid. Each lane's span is
-# kept in this block's own coordinates, clipped to the die.
+# width and a 10 um channel on the 0.048 um M5 pitch, and centres this
+# block over the row of four lanes on the 0.432 um grid. Each lane's span
+# is kept in this block's own coordinates, clipped to the die.
 set lane_db [odb::dbDatabase_create]
 odb::read_db $lane_db $::env(LANE_DB)
 set lane_width [um [[[[$lane_db getChip] getBlock] getDieArea] dx]]
 odb::dbDatabase_destroy $lane_db
 
 set channel    10.0
-set lane_pitch [snap_up [expr {$lane_width + $channel}] 0.054]
+set lane_pitch [snap_up [expr {$lane_width + $channel}] 0.048]
 set lane_row   [expr {3 * $lane_pitch + $lane_width}]
 set offset     [snap_down [expr {($lane_row - $width) / 2}] 0.432]
 

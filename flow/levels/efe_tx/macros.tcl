@@ -45,7 +45,52 @@ if {[lsort [dict keys $tables]] ne {0 1}} {
 }
 
 # ===========================================================================
-# Flow tables
+# Columns
+# ===========================================================================
+
+# The block is laid out in nine columns, west to east: link 0, tables 0
+# and 1 back to back, link 1, the shared column, link 2, tables 2 and 3
+# back to back, link 3. An outstanding table is 84 um tall in an 86.4 um
+# core and obstructs M1 to M4, so it is a wall that only M5 and M6 cross.
+# No link's pins lie on the far side of its table from its logic, and one
+# counted bus crosses each pair of tables on M6.
+#
+# A link column is sized by its south-edge pins, not its area: the
+# transmit, lane acknowledgment and peer acknowledgment bits, at the lane's
+# routed pin density of 292 pins in 20 um of M5.
+set pin_density [expr {292 / 20.0}]
+set link_pins   [llength [port_bits tx0_valid tx0_flit tx0_credit ack0_req ack0_urgent ack0_cum ack0_flags \
+                   peer0_ack_valid peer0_ack_cum peer0_sack_valid peer0_sack_flags]]
+set link_width  [snap_up [expr {$link_pins / $pin_density}] 0.054]
+
+set core       [core_box]
+set core_west  [um [$core xMin]]
+set core_east  [um [$core xMax]]
+set table_width [um [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+
+# Column bounds, west to east, as pairs of x in um
+set pair_west [snap_up [expr {$core_west + $link_width + $macro_halo}] 0.054]
+set pair_east [snap_down [expr {$core_east - $link_width - $macro_halo}] 0.054]
+set columns [dict create]
+dict set columns link0  [list $core_west [expr {$core_west + $link_width}]]
+dict set columns table0 [list $pair_west [expr {$pair_west + $table_width}]]
+dict set columns table1 [list [expr {$pair_west + $table_width}] [expr {$pair_west + 2 * $table_width}]]
+dict set columns link1  [list [expr {$pair_west + 2 * $table_width + $macro_halo}] \
+                              [expr {$pair_west + 2 * $table_width + $macro_halo + $link_width}]]
+dict set columns table3 [list [expr {$pair_east - $table_width}] $pair_east]
+dict set columns table2 [list [expr {$pair_east - 2 * $table_width}] [expr {$pair_east - $table_width}]]
+dict set columns link2  [list [expr {$pair_east - 2 * $table_width - $macro_halo - $link_width}] \
+                              [expr {$pair_east - 2 * $table_width - $macro_halo}]]
+dict set columns link3  [list [expr {$core_east - $link_width}] $core_east]
+dict set columns shared [list [lindex [dict get $columns link1] 1] [lindex [dict get $columns link2] 0]]
+foreach name {link0 table0 table1 link1 shared link2 table2 table3 link3} {
+  lassign [dict get $columns $name] west east
+  puts [format "column %-6s x = %8.3f to %8.3f um, %6.3f um wide" $name $west $east [expr {$east - $west}]]
+}
+puts [format "link column: %d pins at %.1f pins/um" $link_pins $pin_density]
+
+# ===========================================================================
+# Outstanding tables
 # ===========================================================================
 
 # Every table is flipped (MX or R180), which puts its clock, address and
@@ -57,62 +102,45 @@ proc track_y {y} {
   return [expr {[snap_down [expr {$y - 0.024}] 0.048] + 0.024}]
 }
 
-# Both flow tables stand against the east edge, port 1's in the north
-# corner and port 0's below it, with their pins facing west. The ingress
-# pins on the east edge are beside them, and port 0's words enter through
-# the open rows south of its table.
-set core   [core_box]
-set master [[dict get $tables 0] getMaster]
+# Tables 0 and 2 face west (MX), into links 0 and 2; tables 1 and 3 face
+# east (R180), into links 1 and 3. Each pair stands back to back against
+# the north edge, so that a row runs under it along the south edge.
+set table_top [track_y [expr {[um [$core yMax]] - $table_height}]]
+dict for {link inst} $outstanding {
+  set orientation [expr {$link % 2 == 0 ? "MX" : "R180"}]
+  place_macro -macro_name [$inst getName] -orientation $orientation \
+    -location [list [lindex [dict get $columns table$link] 0] $table_top]
+}
+
+# ===========================================================================
+# Flow tables
+# ===========================================================================
+
+# Both flow tables stand upright in the shared column against the north
+# edge, port 0's at its west side facing east (R180) and port 1's at its
+# east side facing west (MX), so that the lookup logic between and below
+# them reaches both.
+lassign [dict get $columns shared] shared_west shared_east
+set master      [[dict get $tables 0] getMaster]
 set flow_width  [um [$master getWidth]]
 set flow_height [um [$master getHeight]]
-set flow_west [snap_down [expr {[um [$core xMax]] - $flow_width}] 0.054]
-set top       [track_y [expr {[um [$core yMax]] - $flow_height}]]
-place_macro -macro_name [[dict get $tables 1] getName] -orientation MX -location [list $flow_west $top]
-place_macro -macro_name [[dict get $tables 0] getName] -orientation MX \
-  -location [list $flow_west [track_y [expr {$top - $flow_height - 2 * $macro_halo}]]]
-
-# ===========================================================================
-# Outstanding tables
-# ===========================================================================
-
-# Each table stands at the west end of its own lane's span, inside it, so
-# that the channels and the rest of the lane stay free for logic. Tables 0
-# to 2 face east (R180), toward their links' logic columns over the rest
-# of their lanes, where the acknowledgment pins are. Lane 3 ends at the
-# east edge, whose flow tables leave no room for a column east of table 3,
-# so table 3 faces west (MX) and its link's column lies over the channel,
-# facing table 2's column. The tables stand against the north edge, so
-# that a band of full rows runs under them along the south edge, where
-# the pins are.
-set table_top   [track_y [expr {[um [$core yMax]] - $table_height}]]
-dict for {link inst} $outstanding {
-  set west [snap_up [expr {max([lindex $lane_spans $link 0], [um [$core xMin]])}] 0.054]
-  set orientation [expr {$link == 3 ? "MX" : "R180"}]
-  place_macro -macro_name [$inst getName] -orientation $orientation -location [list $west $table_top]
-}
-
-# The rows under each outstanding table carry the wires of the pins below
-# it, so global placement puts no logic there. The blockage is soft, so
-# that the ports' buffers may still be legalized into it.
-dict for {link inst} $outstanding {
-  set box [$inst getBBox]
-  create_blockage -soft -region [list [expr {max([um [$core xMin]], [um [$box xMin]] - $macro_halo)}] [um [$core yMin]] \
-    [expr {min([um [$core xMax]], [um [$box xMax]] + $macro_halo)}] [expr {[um [$box yMin]] - $macro_halo}]]
-}
+set flow_top    [track_y [expr {[um [$core yMax]] - $flow_height - $macro_halo}]]
+place_macro -macro_name [[dict get $tables 0] getName] -orientation R180 \
+  -location [list [snap_up [expr {$shared_west + $macro_halo}] 0.054] $flow_top]
+place_macro -macro_name [[dict get $tables 1] getName] -orientation MX \
+  -location [list [snap_down [expr {$shared_east - $macro_halo - $flow_width}] 0.054] $flow_top]
 
 foreach inst [macros] {
   keep_out $inst $macro_halo $keep_depth
   set box [$inst getBBox]
-  puts [format "%-44s %-3s x = %8.3f to %8.3f, y = %6.3f to %6.3f, pins %s" [$inst getName] [$inst getOrient] \
+  puts [format "%-44s %-4s x = %8.3f to %8.3f, y = %6.3f to %6.3f, pins %s" [$inst getName] [$inst getOrient] \
     [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]] [pin_edge $inst]]
 }
 
-# Every outstanding table must lie over its own lane, and west of the
-# flow tables.
+# Each outstanding table faces its own link's column.
 dict for {link inst} $outstanding {
-  set box [$inst getBBox]
-  lassign [lindex $lane_spans $link] west east
-  if {[um [$box xMin]] < $west - 1e-6 || [um [$box xMax]] > $east + 1e-6 || [um [$box xMax]] > $flow_west} {
-    error "[$inst getName] is not over lane $link"
+  set want [expr {$link % 2 == 0 ? "west" : "east"}]
+  if {[pin_edge $inst] ne $want} {
+    error "[$inst getName] faces [pin_edge $inst], not $want into link $link"
   }
 }
