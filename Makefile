@@ -226,7 +226,7 @@ $(OUT)/3_pdn.odb: $(OUT)/2_floorplan.odb $(FLOW_DIR)/scripts/pdn.tcl $(COMMON_TC
 $(OUT)/4_scan.odb: $(OUT)/3_pdn.odb $(FLOW_DIR)/scripts/scan.tcl $(COMMON_TCL)
 	$(call RUN_OPENROAD,4_scan,scan)
 
-$(OUT)/5_place.odb: $(OUT)/4_scan.odb $(FLOW_DIR)/scripts/place.tcl $(COMMON_TCL) $(SDC_FILE)
+$(OUT)/5_place.odb: $(OUT)/4_scan.odb $(FLOW_DIR)/scripts/place.tcl $(COMMON_TCL) $(SDC_FILE) $(LEVEL_FILES)
 	$(call RUN_OPENROAD,5_place,place)
 
 # Any script in the level's environment, for inspection outside the flow:
@@ -302,7 +302,7 @@ check-design: $(OUT)/5_place.odb
 	done
 
 check-floorplan: $(OUT)/5_place.odb
-	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/check_floorplan.log \
+	CHECK_DB=$${CHECK_DB:-$(OUT)/5_place.odb} $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(OUT)/logs/check_floorplan.log \
 	  scripts/check_floorplan.tcl
 
 ci-place:

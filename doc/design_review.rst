@@ -168,7 +168,7 @@ Table 2 gives the findings.
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F2    | efe_tx's own tree, scaled from 329.8 ps on the 380 | serious   | Each partition publishes its measured insertion    | flat timing, insertion and skew per      |
    |       | um strip, is near 290 ps on the new block. With a  |           | and the top tree absorbs it, with a top budget per | partition and per macro at SS (r05)      |
-   |       | 300 ps top trunk the path is 590 ps nominal and    |           | partition (specification, table 9). The macro      |                                          |
+   |       | 300 ps top trunk the path is 590 ps nominal and    |           | partition (specification, table 12). The macro     |                                          |
    |       | about 620 ps with the late derate, over 595 ps.    |           | offset counts in the skew.                         |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F3    | The mesh was sized for 2.5 W/mm2 from the die      | serious   | Straps and mesh are sized region by region from    | static IR at both levels and the IR      |
@@ -176,24 +176,25 @@ Table 2 gives the findings.
    |       | 2.4 W/mm2 over its core and a table column about   |           | activity (specification, section 5).               |                                          |
    |       | 3.6 W/mm2.                                         |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | F4    | With efe_tx at the west end, link 3's transmit bus | serious   | efe_tx is centred over the lanes with each table   | top global route overflow and congestion |
-   |       | and lane 3's acknowledgment bus turned east in the |           | over its own lane, so no transmit bus turns in the | map (r05)                                |
-   |       | spine beside the merge chains, about 650 to 710    |           | spine.                                             |                                          |
-   |       | horizontal nets against about 580 M4 and M6        |           |                                                    |                                          |
-   |       | tracks.                                            |           |                                                    |                                          |
+   | F4    | With efe_tx at the west end, link 3's transmit bus | serious   | Replaced by the transmit partition revision (table | top global route overflow and congestion |
+   |       | and lane 3's acknowledgment bus turned east in the |           | 3). With each table at the west end of its lane's  | map (r05); the revision's rows G1 and G2 |
+   |       | spine beside the merge chains, about 650 to 710    |           | span, link 3's pins and the ingress path crossed   |                                          |
+   |       | horizontal nets against about 580 M4 and M6        |           | outstanding table 3 on M6 and the global route of  |                                          |
+   |       | tracks.                                            |           | efe_tx overflowed (run r04). efe_tx stays centred  |                                          |
+   |       |                                                    |           | over the lanes, now in nine columns.               |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F5    | The north corners come to about 11,000 um2 against | minor     | None. The corners are the cost of upright tables   | die-area limit of the top (r05)          |
    |       | about 2,200 um2 of top cells, and making the lanes |           | under a 2:1 outline and hold the north-edge pins,  |                                          |
    |       | wider and shorter only widens the outline and the  |           | the clock root, the decoder and the ingress        |                                          |
    |       | corners.                                           |           | stations.                                          |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | F6    | Table 9 added the top tree to the partition's mean | serious   | The budget is held at the latest sink: the top     | flat timing, insertion per partition     |
-   |       | insertion, but the limit binds every sink. With 15 |           | spends at most 336 ps to a lane and 261 ps to      | (r05)                                    |
-   |       | ps of spread above the mean, (565 + 15) x 1.05 =   |           | efe_tx (specification, table 9).                   |                                          |
-   |       | 609 ps, over 595 ps.                               |           |                                                    |                                          |
+   | F6    | Table 12 added the top tree to the partition's     | serious   | The budget is held at the latest sink: the top     | flat timing, insertion per partition     |
+   |       | mean insertion, but the limit binds every sink.    |           | spends at most 336 ps to a lane and 261 ps to      | (r05)                                    |
+   |       | With 15 ps of spread above the mean, (565 + 15) x  |           | efe_tx (specification, table 12). These figures    |                                          |
+   |       | 1.05 = 609 ps, over 595 ps.                        |           | are replaced by row G1.                            |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F7    | The skew parts added to exactly 100 ps nominal,    | minor     | The parts add to 95 ps nominal, 100 ps with the    | flat timing, skew (r05)                  |
-   |       | and the 5% late derate turns that into 105 ps.     |           | derate (specification, table 10).                  |                                          |
+   |       | and the 5% late derate turns that into 105 ps.     |           | derate (specification, table 13).                  |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F8    | The text put window and release logic south and    | minor     | Text corrected: the two regfiles of a column abut, | floorplan check on the placed lane (r04) |
    |       | north of the regfile columns, but two haloed       |           | halos only at its ends, and the logic lies in the  |                                          |
@@ -214,7 +215,7 @@ Table 2 gives the findings.
    |       | need, and the outer lanes' buses would jog along   |           |                                                    |                                          |
    |       | the spine.                                         |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | F12   | Table 14 and the status of R8 still reported the   | minor     | Table 14 is marked as the old floorplan's and is   | none, a document fix                     |
+   | F12   | Table 17 and the status of R8 still reported the   | minor     | Table 17 is marked as the old floorplan's and is   | none, a document fix                     |
    |       | placement of the old floorplan.                    |           | replaced by the first pass's figures; R8 is marked |                                          |
    |       |                                                    |           | replaced.                                          |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
@@ -225,10 +226,53 @@ Table 2 gives the findings.
    |       | 3.                                                 |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
 
+Transmit partition revision
+===========================
+
+Row F4's fix failed in the global route of ``efe_tx`` (run r04). With each
+outstanding table at the west end of its lane's span and the flow tables
+at the east edge, every table was a wall on M1 to M4 in an 86.4 um core.
+Link 3's pins, the ingress path and the flow tables' nets crossed
+outstanding table 3 on M6 alone, about 800 nets, and global routing
+overflowed by 1,368, 68 and 537 gcells on three floorplans. ``efe_tx`` was re-planned in nine
+columns (Marietta-EFE specification, section 3.3), so that no link's pins
+lie on the far side of its table and one counted bus crosses each pair of
+tables. Rows G1 and G2 come from a review of the revised specification
+against the budgets, made with only the requirements and that
+specification. Table 3 gives the findings.
+
+.. table:: Table 3. Transmit partition revision findings
+
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | No.   | Failing case                                       | Severity  | Fix or reason for none                             | Covered by                               |
+   +=======+====================================================+===========+====================================================+==========================================+
+   | G1    | Table 12 let the top spend up to 261 ps to the     | serious   | The top spends on its path to a partition's clock  | flat timing with insertion to the latest |
+   |       | efe_tx clock pin, against a tree of about 290 ps.  |           | pin at most 566.7 ps less that partition's latest  | sink per partition and per macro, at SS  |
+   |       | The 595 ps limit includes the 5% late derate, so   |           | measured sink, about 228 ps to efe_tx and about    | with derates. Owed.                      |
+   |       | the latest sink may take 566.7 ps nominal. The     |           | 360 ps to a lane (specification, table 12).        |                                          |
+   |       | tree of efe_tx put its latest sink at 338.8 ps at  |           |                                                    |                                          |
+   |       | SS (r04, place 7), which leaves 227.9 ps. With 261 |           |                                                    |                                          |
+   |       | ps the latest sink came to 599.8 ps nominal and    |           |                                                    |                                          |
+   |       | 629.8 ps derated.                                  |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | G2    | The link columns were to be sized by area at the   | serious   | Each link column is sized by its pins, 31.104 um   | efe_tx place-stage global route with no  |
+   |       | target density, about 19 um each, but each carries |           | for 454 pins at 14.6 pins/um, and the replay       | overflow and the pin plan per column of  |
+   |       | 454 to 470 pins on its south edge (transmit 162,   |           | counters leave from the shared column. The shared  | the specification (table 10), then       |
+   |       | lane acknowledgment 146, peer acknowledgment 146,  |           | column takes the rest of the 52% core, 46.52 um.   | detailed routing with no DRC violation.  |
+   |       | replay counter 16). On M5 less its straps they     |           | If it does not route, the block widens to about    | Owed.                                    |
+   |       | need 24 um at one pin per usable track and 31 um   |           | 252 um and its utilization is listed               |                                          |
+   |       | at the lane's routed pin density, so they do not   |           | (specification, tables 8 and 10).                  |                                          |
+   |       | fit in 19 um. A 200 um block would also move the   |           |                                                    |                                          |
+   |       | columns of links 0 and 3 off their lanes'          |           |                                                    |                                          |
+   |       | acknowledgment pins by about 28 um.                |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+
 All twelve runs of the top-level testbench pass on the RTL at commit
 5f01534, and both Murphi models run clean (Marietta-EFE link protocol
 models, section 3). The placed ``efe_tx`` and top at that commit cover R8.
 R9, R10 and R13 stay open until the clock tree, routing and flat timing
-are built. R20 stays a condition of use, tested only for a quiet, drained
+are built. G1 and G2 are owed: G2 waits for the place-stage global route
+and the detailed route of ``efe_tx`` on the nine columns, and G1 for flat
+timing. R20 stays a condition of use, tested only for a quiet, drained
 link. The figures behind R9 and R10 rest on abstract macro models and are
 estimates.

@@ -569,25 +569,28 @@ The merge may grant against a new entry at the end of the cycle in which
 10.2 Transmit partition
 -----------------------
 
-``I`` is a link number, 0 to 3. The ingress pins and ``flow_drop_count``
-are at the east end of the south edge, next to the east region.
+``I`` is a link number, 0 to 3. Each link's transmit and acknowledgment
+pins lie on the south edge in that link's own column. The clock, reset and
+counter pins lie on the south edge in the shared column, the ingress pins
+on the east edge on M6, and the scan pins at the north end of the east
+edge.
 
 .. table:: Table 13. ``efe_tx`` ports
 
    ====================  ===  ====  =====  ===================================================
    Port                  Dir  Bits  Edge   Function
    ====================  ===  ====  =====  ===================================================
-   ``clk``               in   1     north  clock
+   ``clk``               in   1     south  clock
    ``rst_n``             in   1     south  reset from the top's second station
-   ``scan_en``           in   1     north  scan shift enable
-   ``scan_in``           in   3     north  scan chain inputs
-   ``scan_out``          out  3     north  scan chain outputs
-   ``in0_valid``         in   1     south  ingress word valid from the ``sched0_in`` station
-   ``in0_data``          in   128   south  ingress word
-   ``in0_ready``         out  1     south  ingress ready toward the station
-   ``in1_valid``         in   1     south  as ``in0_valid`` for ``sched1_in``
-   ``in1_data``          in   128   south
-   ``in1_ready``         out  1     south
+   ``scan_en``           in   1     east   scan shift enable
+   ``scan_in``           in   3     east   scan chain inputs
+   ``scan_out``          out  3     east   scan chain outputs
+   ``in0_valid``         in   1     east   ingress word valid from the ``sched0_in`` station
+   ``in0_data``          in   128   east   ingress word
+   ``in0_ready``         out  1     east   ingress ready toward the station
+   ``in1_valid``         in   1     east   as ``in0_valid`` for ``sched1_in``
+   ``in1_data``          in   128   east
+   ``in1_ready``         out  1     east
    ``txI_valid``         out  1     south  flit valid toward link I's port strip register
    ``txI_flit``          out  160   south  flit
    ``txI_credit``        in   1     south  transmit credit pulse from the port strip

@@ -197,41 +197,48 @@ upright (R0, MY, MX or R180), because the RAM's pins are 24 nm M4 squares
 on one long edge, and only an upright RAM lets an M4 wire reach each pin
 in M4's preferred direction. The outstanding tables are 84 um tall, which
 sets the height of ``efe_tx`` at 87.48 um, and at 52% utilization it is
-then 243.2 um wide, so it no longer spans the die. Table 6 gives the
+then 243.216 um wide, so it no longer spans the die. Table 6 gives the
 regions, with x measured from the west edge and y from the south edge.
 
 .. table:: Table 6. Regions
 
-   ===============  ==========================  ===============  ==============  ===============================================
-   Region           x (um)                      y (um)           Size (um)       Contents
-   ===============  ==========================  ===============  ==============  ===============================================
-   port strip       0-373.2                     0-8.10           373.2 x 8.10    one register on each bit of the twelve wide
-                                                                                 ports
-   lane I           78.3 I to 78.3 I + 68.26    8.10-79.38       68.26 x 71.28   ``u_laneI``, above the pins of link I
-   lane channels    east of each lane           8.10-79.38       10.04 x 71.28   buses, reset and scan trees, clock branches to
-                                                                                 the port strip
-   east region      313.2-373.2                 8.10-79.38       60.0 x 71.28    scheduler stations, merge allocator, egress
-                                                                                 registers
-   spine            0-373.2                     79.38-95.58      373.2 x 16.20   merge chains, acknowledgment stations, clock
-                                                                                 trunk, reset and scan distribution
-   transmit block   29.81-273.02                95.58-183.06     243.2 x 87.48   ``u_tx``
-   north corners    west and east of ``u_tx``   95.58-183.06     29.8 and 100.2  north-edge pins, clock root, configuration
-                                                                 wide            decoder and ingress stations (east corner)
-   ===============  ==========================  ===============  ==============  ===============================================
+   ===============  ==============================  ===============  =================  ===============================================
+   Region           x (um)                          y (um)           Size (um)          Contents
+   ===============  ==============================  ===============  =================  ===============================================
+   port strip       0-373.248                       0-10.80          373.248 x 10.80    one register on each bit of the twelve wide
+                                                                                        ports
+   lane I           78.288 I to 78.288 I + 68.256   10.80-82.08      68.256 x 71.28     ``u_laneI``, above the pins of link I
+   lane channels    east of each lane               10.80-82.08      10.032 x 71.28     buses, reset and scan trees, clock branches to
+                                                                                        the port strip
+   east region      313.152-373.248                 10.80-82.08      60.096 x 71.28     scheduler stations, merge allocator, egress
+                                                                                        registers
+   spine            0-373.248                       82.08-103.68     373.248 x 21.60    merge chains, acknowledgment stations, clock
+                                                                                        trunk, reset and scan distribution
+   transmit block   29.808-273.024                  103.68-191.16    243.216 x 87.48    ``u_tx``
+   north corners    west and east of ``u_tx``       103.68-191.16    29.808 and         north-edge pins, clock root, configuration
+                                                                     100.224 wide       decoder and ingress stations (east corner)
+   ===============  ==============================  ===============  =================  ===============================================
 
-The port strip is 30 rows high and the spine 60 rows. The lane pitch is
-the lane's die width plus a 10 um channel, snapped to the site grid, and
-``u_tx`` is centred over the row of lanes on the 0.432 um grid. The
-outline is 373.2 x 183.06 um (2.04:1, 68,300 um2), under the
-specification's limit of 72,000 um2.
+The port strip is 40 rows high and the spine 80 rows, at 0.27 um a row.
+Both were widened from 30 and 60 rows after the top's global route
+overflowed in them (run r04). The lane pitch is the lane's die width plus
+a 10 um channel, rounded up to the 0.048 um M5 pitch, which gives
+78.288 um and puts every lane's edge pins on the top's M5 tracks. The
+lane row is then 3 x 78.288 + 68.256 = 303.120 um, and ``u_tx`` is centred
+over it on the 0.432 um grid at x = 29.808 um. The die is as wide as the
+lane row, one channel and the 60 um east region, rounded up to the
+0.432 um grid, and as tall as the strip, the lanes, the spine and
+``u_tx``, 10.80 + 71.28 + 21.60 + 87.48 = 191.16 um. The outline is
+373.248 x 191.16 um (1.95:1, 71,350 um2), under the specification's limit
+of 72,000 um2.
 
-The north corners come to about 11,400 um2 (29.8 and 100.2 um wide,
+The north corners come to about 11,400 um2 (29.808 and 100.224 um wide,
 87.48 um tall), far more than the top's own logic of about 2,200 um2 of
-cells needs. They are the cost of upright
-tables under a 2:1 outline. Making the lanes wider and shorter would only
-widen the outline and the corners with it, so the corners are accepted,
-and the east corner takes the north-edge pins, the clock root, the
-configuration decoder and the ingress stations.
+cells needs. They are the cost of upright tables under a 2:1 outline.
+Making the lanes wider and shorter would only widen the outline and the
+corners with it, so the corners are accepted, and the east corner takes
+the north-edge pins, the clock root, the configuration decoder and the
+ingress stations.
 
 3.2 Partition areas
 -------------------
@@ -255,13 +262,15 @@ each core from the scan netlist of the synthesized RTL.
    macros (um2)                              4 x 280.9 = 1,123.6          2 x 280.9 + 4 x 1,404.5 = 6,179.7
    core at 52% (um2)                         4,710                        20,886
    core height (um)                          70.2, two stacked regfiles   86.4, one upright table and its halos
-   core width (um)                           67.1                         241.7
-   die, with a 0.54 um margin (um)           68.26 x 71.28                243.2 x 87.48
+   core width (um)                           67.1                         241.7, 242.14 on the grid
+   die, with a 0.54 um margin (um)           68.256 x 71.28               243.216 x 87.48
    ========================================  ===========================  ======================================
 
 The lane's height is set by its two abutted regfiles (2 x 33.6 um) with a
-1.08 um halo at each end of the column, 69.36 um, and the width of
-``efe_tx`` by its area once the tables fix its height.
+1.08 um halo at each end of the column, 69.36 um. The core of ``efe_tx``
+is one table and its two halos, 84 + 2 x 1.08 = 86.16 um, rounded up to
+whole row pairs, 86.4 um. Its width follows from its area at that height,
+and its die width is a multiple of 0.432 um.
 
 3.3 Macro placement
 -------------------
@@ -273,11 +282,82 @@ the logic in the middle column with the read data uppermost, and that
 column holds the window logic toward the receive pins in the south and the
 release and acknowledgment logic toward the north.
 
-In ``efe_tx`` the four outstanding tables stand upright, one per link in
-link order west to east. Each lies over its own lane, with its pin edge
-facing that link's logic, and the link's pins lie on the south edge of
-``efe_tx`` within the lane's span. The two flow tables stand upright at
-the east edge, beside the ingress pins and the lookup logic.
+An outstanding table is 84 um tall in the 86.4 um core of ``efe_tx``, and
+its obstruction covers M1 to M4, so it is a wall that only M5 and M6
+cross. ``efe_tx`` is therefore laid out in nine columns, west to east:
+link 0, tables 0 and 1 back to back, link 1, the shared column, link 2,
+tables 2 and 3 back to back, and link 3. Two rules set the arrangement.
+No link's pins lie on the far side of its table from its logic, and only
+one counted bus crosses each pair of tables, on M6.
+
+A link column is sized by the pins on its south edge, not by its logic.
+It carries 454 pins: 162 of the transmit port, 146 of the lane's
+acknowledgment and 146 of the peer acknowledgment. At the lane's routed
+pin density on M5, 292 pins in 20 um or 14.6 pins/um, they need
+454 / 14.6 = 31.1 um, which is 31.104 um on the 0.054 um grid. The link's
+own logic would fill only about 19 um at 52%. The replay counters are
+moved out of the link columns so that the group stays at 454 pins. Each
+table is 16.72 um wide with a 1.08 um halo on the side that faces its
+link, and the two tables of a pair abut. The columns are laid from the
+core's west edge (x = 0.540 um) eastward up to link 1, and from its east
+edge (x = 242.676 um) westward up to link 2. The shared column takes the
+46.52 um that remain. Table 8 gives the columns in the coordinates of
+``efe_tx``.
+
+.. table:: Table 8. Transmit partition columns
+
+   ============  ===============  ==========  =================================================================
+   Column        x (um)           Width (um)  Holds
+   ============  ===============  ==========  =================================================================
+   link 0        0.540-31.644     31.104      ``tx_link`` and ``tx_replay`` of link 0, link 0's pins
+   table 0       32.724-49.444    16.72       outstanding table of link 0, facing west (MX)
+   table 1       49.444-66.164    16.72       outstanding table of link 1, facing east (R180)
+   link 1        67.244-98.348    31.104      ``tx_link`` and ``tx_replay`` of link 1, link 1's pins
+   shared        98.348-144.868   46.52       both flow tables, ``tx_ingress``, ``tx_lookup``, ``tx_steer``,
+                                              ``tx_config``, clock and reset entry, counter pins
+   link 2        144.868-175.972  31.104      ``tx_link`` and ``tx_replay`` of link 2, link 2's pins
+   table 2       177.052-193.772  16.72       outstanding table of link 2, facing west (MX)
+   table 3       193.772-210.492  16.72       outstanding table of link 3, facing east (R180)
+   link 3        211.572-242.676  31.104      ``tx_link`` and ``tx_replay`` of link 3, link 3's pins
+   ============  ===============  ==========  =================================================================
+
+The outstanding tables are flipped, which puts their clock, address and
+control pins at the south end, near the logic along the south edge and
+the clock entry. They stand against the north edge of the core
+(y = 2.904 to 86.904 um), so a band of rows runs under each pair. Both
+flow tables stand upright against the north edge of the shared column,
+at y = 52.248 to 85.848 um. Port 0's stands at its west side
+(x = 99.468 to 107.828 um, R180) facing east, and port 1's at its east
+side (x = 135.378 to 143.738 um, MX) facing west. The lookup logic lies
+between and below them, with the ingress queues, the steering and the
+configuration.
+
+The bus that crosses a table pair runs on M6. Over the tables' 84 um, M6
+has 1,312 tracks at its 0.064 um pitch. The partition's M6 straps, a
+0.288 um VDD and VSS pair every 5.4 um, take 199 of them with their
+0.072 um spacing, which leaves 1,113. Link 0's share of the steering
+output, the configuration and the counters is planned to cross tables 0
+and 1 (about 180 nets). Link 3's share (about 180 nets) and the ingress
+path (2 x 130 nets), which enters on M6 at the east edge, are planned to
+cross tables 2 and 3. Table 9 gives the signal nets of the placed database
+of run r05 that have pins on both sides of each pair.
+
+.. table:: Table 9. Nets across the table pairs, run r05
+
+   ===============  =================  ===========  ===========  ===================  =========
+   Pair             x (um)             Planned      Placed       M6 tracks, straps    Share
+                                                                 excluded
+   ===============  =================  ===========  ===========  ===================  =========
+   tables 0 and 1   32.724-66.164      about 180    213          1,113                19%
+   tables 2 and 3   177.052-210.492    about 440    586          1,113                53%
+   ===============  =================  ===========  ===========  ===================  =========
+
+The pair of tables 2 and 3 carries about a third more nets than planned.
+The placement left 101 of link 3's 160 flit registers west of the pair and
+most of the ingress and lookup registers east of it, beside the ingress
+pins, so 216 of the crossing nets are link 3's own. Both pairs are within
+M6's capacity. Whether they route is decided by the place-stage global
+route and then detailed routing (Marietta-EFE design review, row G2).
 
 3.4 Pins
 --------
@@ -287,7 +367,7 @@ order, west to east: link 0 receive, link 0 transmit, and so on to link 3
 transmit, then ``sched0_in``, ``sched1_in``, ``sched0_out`` and
 ``sched1_out``. Within a port the valid bit comes first, then the data
 bits from bit 0 up, then the credit or ready bit. Each link's two ports lie
-under its lane, and the scheduler ports lie under the last channel and the
+under its lane, and the scheduler ports under the last channel and the
 east region. The pins are on M5.
 
 Clock, reset and scan enter on the north edge in the east corner, east of
@@ -297,20 +377,59 @@ Clock, reset and scan enter on the north edge in the east corner, east of
 Partition pins face their neighbours. The lane's receive pins are on its
 south edge, and its release, acknowledgment, clock, reset and scan pins on
 its north edge. Because ``u_tx`` is centred over the four lanes, it covers
-lane-local x from 29.81 to 68.26 um over lane 0 and from 0 to 38.12 um
+lane-local x from 29.808 to 68.256 um over lane 0 and from 0 to 38.160 um
 over lane 3, so only the middle of a lane's north edge lies under it in
-every copy. The 292 acknowledgment pins take the middle 20 um of the
-north edge, which leaves a jog of at most about 6 um in the spine at the
-outer lanes, and the release and configuration pins take the west part. ``efe_tx`` has each link's transmit and acknowledgment
-pins, its clock and its reset on its south edge, and its ingress and scan
-pins on its east edge.
+every copy. The 292 acknowledgment pins take the middle 20 um of the north
+edge (lane-local x = 24.128 to 44.128 um), the release and configuration
+pins the west part and clock, reset and scan the east part.
+
+Each link's pins on ``efe_tx`` lie in its own column. The acknowledgment
+pins stand over the lane's own at the same density, centred on the middle
+of the lane below, which lies at x = 78.288 I + 34.128 - 29.808 um in the
+coordinates of ``efe_tx``, and moved inward where the column ends first.
+The transmit pins take the rest of the column, split over both sides of
+the acknowledgments in proportion to the room there, in bit order from
+west to east. Table 10 gives the pin plan of ``efe_tx``.
+
+.. table:: Table 10. Transmit partition pins
+
+   =====================  ===================================================  =====  =============================  =====
+   Edge and column        Pins                                                 Count  Span (um)                      Layer
+   =====================  ===================================================  =====  =============================  =====
+   south, link 0          ``ack0_*``, ``peer0_*`` (lane middle at 4.320)       292    x = 0.540-20.540               M5
+   south, link 0          ``tx0_*``                                            162    x = 20.540-31.644              M5
+   south, link 1          ``tx1_*``, first bits                                78     x = 67.244-72.608              M5
+   south, link 1          ``ack1_*``, ``peer1_*`` (lane middle at 82.608)      292    x = 72.608-92.608              M5
+   south, link 1          ``tx1_*``, last bits                                 84     x = 92.608-98.348              M5
+   south, shared          ``replay_count0``, ``replay_count1``                 32     x = 112.608-119.608            M5
+   south, shared          ``clk``, ``rst_n``                                   2      x = 120.608-122.608            M5
+   south, shared          ``replay_count2``, ``replay_count3``,                48     x = 123.608-133.608            M5
+                          ``flow_drop_count``
+   south, link 2          ``tx2_*``, first bits                                88     x = 144.868-150.896            M5
+   south, link 2          ``ack2_*``, ``peer2_*`` (lane middle at 160.896)     292    x = 150.896-170.896            M5
+   south, link 2          ``tx2_*``, last bits                                 74     x = 170.896-175.972            M5
+   south, link 3          ``tx3_*``                                            162    x = 211.572-222.676            M5
+   south, link 3          ``ack3_*``, ``peer3_*`` (lane middle at 239.184)     292    x = 222.676-242.676            M5
+   east                   ``in0_*``, south half of outstanding table 3         130    y = 2.904-44.904               M6
+   east                   ``in1_*``, north half of outstanding table 3         130    y = 44.904-83.904              M6
+   east, north end        ``scan_en``, ``scan_in``, ``scan_out``               7      y = 84.404-86.980              M4
+   =====================  ===================================================  =====  =============================  =====
+
+The acknowledgment pins of links 1 and 2 lie exactly over the lanes' own.
+Those of links 0 and 3 are moved inward by 6.2 and 6.5 um, which is the
+jog of their buses in the spine. The clock and reset enter in the middle
+of the shared column, where the tree's root is shortest, and the counters
+leave there for the top's counter station in the spine below. The
+ingress words enter on M6, which crosses tables 2 and 3 to the shared
+column, and are spread over the height of the tables so that they use M6
+tracks at every height.
 
 3.5 Routing layers
 ------------------
 
-Table 8 gives the layers of each level.
+Table 11 gives the layers of each level.
 
-.. table:: Table 8. Routing layers
+.. table:: Table 11. Routing layers
 
    ==========================  =====================================  ===================================================
    Level                       Signals                                Power
@@ -324,59 +443,72 @@ M7 is vertical in this kit and M8 carries power, so a top net crosses a
 partition only north to south and never turns over one. The top keeps the
 full capacity of M7 over the partitions. The receive bus of link I is
 short and vertical. The transmit bus of link I leaves the south edge of
-``efe_tx`` over lane I and drops straight across the lane on M7 to the
-port strip, and lane I's acknowledgment bus rises from its north edge to
-its station in the spine and on into ``efe_tx`` above it. Because
-``efe_tx`` is centred over the lanes, no transmit or acknowledgment bus
-turns in the spine. The spine's horizontal tracks on M4 and M6, about 580
-of them, are then left to the two merge chains, the clock trunk and the
-control nets. The only other wide horizontal bus is the ingress path, in
-the east region and the east corner.
+``efe_tx`` from link I's column and drops straight across lane I on M7 to
+the port strip. Lane I's acknowledgment bus rises from the middle of its
+north edge to its station in the spine and on into the same column. The
+link columns cover lane-local x from about 30 to 61, 19 to 50, 18 to 49
+and 7 to 38 um, so no transmit or acknowledgment bus turns in the spine.
+The spine's horizontal tracks on M4 and M6, about 580 of them, are then
+left to the two merge chains, the clock trunk and the control nets. The
+only other wide horizontal bus of the top is the ingress path, in the east
+region and the east corner.
 
 4 Clock distribution
 ====================
 
 The clock enters on the north edge in the east corner, where the top's
 root buffer sits, and runs as a trunk along the spine. Taps from the trunk
-feed the clock pin of ``efe_tx`` on its south edge, the lanes' clock pins
-on their north edges, and the top's own registers in the spine and the
-east region. Branches run down the lane channels to the port strip.
+feed the clock pin of ``efe_tx`` in the middle of its shared column on its
+south edge, the lanes' clock pins on their north edges, and the top's own
+registers in the spine and the east region. Branches run down the lane
+channels to the port strip.
 
 Each partition publishes its insertion delay, the mean clock arrival at
 its registers measured on its final database with extracted parasitics,
 in the view that the top reads. The top tree delays each tap so that every
 flop and macro clock pin of both levels ends within 595 ps at SS with the
 5% late derate and within 100 ps of every other. The limit binds the
-latest sink, which lies about half a partition's spread (15 ps) after the
-mean, so the nominal path to it may take 595 / 1.05 = 566 ps. The lane's
-own tree measured 215 ps on its first routed shape, and ``efe_tx``'s
-330 ps on the 380 um strip, expected near 290 ps on 243 x 87 um. Table 9
-splits the insertion limit.
+latest sink, not the mean, so the latest sink may arrive at most
+595 / 1.05 = 566.7 ps after the north pin, nominal. The top may therefore
+spend on its path to a partition's clock pin at most 566.7 ps less that
+partition's latest measured sink.
 
-.. table:: Table 9. Insertion budget at SS
+A lane publishes 190.6 ps at SS (run r04), and its latest sink is about
+16 ps later, so the top may spend about 360 ps to a lane's clock pin. The
+tree of ``efe_tx`` on its 243 x 87 um block read 315.6 ps of mean
+insertion at SS, with its sinks from 287.3 to 338.8 ps (run r04). Its
+latest sink leaves the top about 228 ps to the clock pin of ``efe_tx``.
+The top's tree on the placed views reached that pin at 190.2 ps (run
+r04). Table 12 splits the insertion limit.
+
+.. table:: Table 12. Insertion budget at SS
 
    ==================================================  ===============  ===============
    Part                                                To a lane        To ``efe_tx``
    ==================================================  ===============  ===============
-   top tree, north pin to the partition's clock pin    at most 336 ps   at most 261 ps
-   partition tree, clock pin to mean sink (published)  about 215 ps     about 290 ps
-   latest sink after the mean                          15 ps            15 ps
-   nominal total to the latest sink                    566 ps           566 ps
-   5% late derate                                      28 ps            28 ps
-   total                                               594 ps           594 ps
+   top tree, north pin to the partition's clock pin    at most 360 ps   at most 228 ps
+   partition tree, clock pin to mean sink              190.6 ps         315.6 ps
+   latest sink after the mean                          about 16 ps      23.2 ps
+   nominal total to the latest sink                    566.7 ps         566.7 ps
+   5% late derate                                      28.3 ps          28.3 ps
+   total                                               595 ps           595 ps
    ==================================================  ===============  ===============
 
-A partition whose published insertion comes out longer takes the
-difference from its top budget.
+The figures of ``efe_tx`` come from its tree on the earlier arrangement
+of its tables, and its tree on the nine columns has no recorded figures
+yet. Each
+top budget is taken again from the latest sink that the partition
+publishes with its final database, and a partition whose latest sink
+comes out later takes the difference from its top budget.
 
 Macro clock pins are taken off the tree of the registers that drive them,
 about 40 ps ahead of those registers. This eases the macros' 50 ps input
 hold and helps their read paths (section 6). The skew limit of 100 ps is
 counted flat across all flops and macro clock pins of both levels, so the
 macro offset uses part of it, and the 5% late derate widens the nominal
-spread, so the parts add up to 95 ps. Table 10 gives the split.
+spread, so the parts add up to 95 ps. Table 13 gives the split.
 
-.. table:: Table 10. Skew budget
+.. table:: Table 13. Skew budget
 
    ================================================  ========
    Part                                              Budget
@@ -395,11 +527,11 @@ spread, so the parts add up to 95 ps. Table 10 gives the split.
 -----------
 
 Static IR drop is limited to 3% per rail. The drops of the top and of a
-partition add, so the limit is shared between the levels as table 11
+partition add, so the limit is shared between the levels as table 14
 shows. The top takes the larger share because its M8 and M9 mesh carries
 the current of the whole die to the bumps.
 
-.. table:: Table 11. IR drop budget at 0.63 V
+.. table:: Table 14. IR drop budget at 0.63 V
 
    ================  =======  ========
    Level             Share    Drop
@@ -413,9 +545,9 @@ the current of the whole die to the bumps.
 ---------------------------
 
 Each 128x64 regfile is counted at 3 mW and each 256x128 RAM at 5 mW. These
-are estimates on abstract models. Table 12 gives the total.
+are estimates on abstract models. Table 15 gives the total.
 
-.. table:: Table 12. Macro power
+.. table:: Table 15. Macro power
 
    ========================  =====  ========  ========
    Macro                     Count  Each      Total
@@ -425,8 +557,8 @@ are estimates on abstract models. Table 12 gives the total.
    all macros                22               74 mW
    ========================  =====  ========  ========
 
-Over the die (373.2 x 183.06 um, 0.0683 mm2) the macros alone draw
-74 mW / 0.0683 mm2 = 1.08 W/mm2. Locally the density is far higher. A
+Over the die (373.248 x 191.16 um, 0.0714 mm2) the macros alone draw
+74 mW / 0.0714 mm2 = 1.04 W/mm2. Locally the density is far higher. A
 lane's four regfiles put 12 mW over its core of 4,710 um2, 2.55 W/mm2,
 and an outstanding table's 5 mW over its own 1,404.5 um2 is 3.56 W/mm2,
 before any logic. The straps and the mesh are therefore sized region by
@@ -451,11 +583,11 @@ point of its cell.
 6 Timing budgets
 ================
 
-Table 13 gives the timing targets and the margins that follow from them.
+Table 16 gives the timing targets and the margins that follow from them.
 The top port budgets count from the mean clock arrival at the port
 registers, with a minimum delay of 0.
 
-.. table:: Table 13. Timing targets
+.. table:: Table 16. Timing targets
 
    ===================================  ==================================  ===========================================
    Item                                 Target                              Consequence
@@ -493,12 +625,12 @@ tied), and its hold buffers are budgeted per macro input in its area.
 Flops and the clock tree use LVT cells, logic uses RVT and LVT, and SLVT is
 used only where repair needs it.
 
-Table 14 gives the setup timing of the first placement (flow at commit
+Table 17 gives the setup timing of the first placement (flow at commit
 5f01534, on the floorplan before every SRAM stood upright) in ``flow`` mode, at SS with 5% OCV and the setup uncertainty,
 with the scan flops in. The top is timed with the partitions' slow views
 from their placement.
 
-.. table:: Table 14. Setup timing after placement
+.. table:: Table 17. Setup timing after placement
 
    ================  =========  ===  ===========================================================
    Level             WNS        TNS  Worst path
@@ -524,12 +656,12 @@ fractions of the period T, count from the mean clock arrival like the top
 ports, and scale with the period in shift mode.
 
 Setup budgets are taken from the context with the longest top wires. For
-the release ports that is lane 0, which is 3 x 78.3 = 235 um further from
+the release ports that is lane 0, which is 3 x 78.288 = 235 um further from
 the merge than lane 3. The minimum delay is 0 on all partition ports, which
 is below the shortest top path of any lane, lane 3's included, so each
-level closes hold without help from the other. Table 15 gives the budgets.
+level closes hold without help from the other. Table 18 gives the budgets.
 
-.. table:: Table 15. Partition port budgets
+.. table:: Table 18. Partition port budgets
 
    ==============  ======================================  ===========================  ========  ========  ===========
    Partition       Ports                                   Top side of the path         Input     Output    Left inside
@@ -544,12 +676,13 @@ level closes hold without help from the other. Table 15 gives the budgets.
                    ``drop_count``, ``rst_n``               lane
    ``efe_lane``    ``scan_en``, ``scan_in``,               spine                        0.50 T    0.50 T    520 ps
                    ``scan_out``
-   ``efe_tx``      ``inP_*``, ``flow_drop_count``          ingress stations in the      0.45 T    0.45 T    576 ps
+   ``efe_tx``      ``inP_*``                               ingress stations in the      0.45 T    0.45 T    576 ps
                                                            east corner
    ``efe_tx``      ``txI_*``                               port strip, across a lane    0.55 T    0.55 T    465 ps
                                                            on M7
    ``efe_tx``      ``ackI_*``, ``peerI_*``,                spine stations below the     0.45 T    0.45 T    576 ps
-                   ``replay_countI``, ``rst_n``            strip
+                   ``replay_countI``,                      block
+                   ``flow_drop_count``, ``rst_n``
    ``efe_tx``      ``scan_en``, ``scan_in``,               north-edge pins in the east  0.50 T    0.50 T    520 ps
                    ``scan_out``                            corner
    ==============  ======================================  ===========================  ========  ========  ===========
@@ -571,10 +704,10 @@ datasheet, section 8. An input on its pin in cycle ``n`` is taken by the
 port register at the end of cycle ``n``, and the limits count the cycle of
 the cause as the first, so 9 cycles from cycle ``n`` end in cycle ``n + 8``.
 Each stage below is a register that takes the edge at the end of its
-cycle. Table 16 follows the egress loop for an event that is already
+cycle. Table 19 follows the egress loop for an event that is already
 waiting in a lane's release queue.
 
-.. table:: Table 16. Egress credit loop as built
+.. table:: Table 19. Egress credit loop as built
 
    =========  ===========================================================  ==============
    Cycle      Stage                                                        Place
@@ -590,11 +723,11 @@ waiting in a lane's release queue.
    =========  ===========================================================  ==============
 
 The event is on the pins in cycle ``n + 7`` against the limit of
-``n + 8``. Table 17 follows the acknowledgment loop from an in-order data
+``n + 8``. Table 20 follows the acknowledgment loop from an in-order data
 flit into an idle lane, with the link holding a transmit credit and not
 replaying.
 
-.. table:: Table 17. Release to acknowledgment loop as built
+.. table:: Table 20. Release to acknowledgment loop as built
 
    ==========  ===========================================================  ==============
    Cycle       Stage                                                        Place
@@ -606,8 +739,8 @@ replaying.
    ``n + 4``   release grant (credit check and grant)                       lane
    ``n + 5``   acknowledgment register, driving ``ack_cum``                 lane
    ``n + 6``   spine station                                                spine
-   ``n + 7``   ``efe_tx`` input register                                    transmit strip
-   ``n + 8``   flit register, driving ``txI_flit``                          transmit strip
+   ``n + 7``   ``efe_tx`` input register                                    link I's column
+   ``n + 8``   flit register, driving ``txI_flit``                          link I's column
    ``n + 9``   port register                                                port strip
    ``n + 10``  flit carrying the new acknowledgment on ``linkI_tx_flit``    pin
    ==========  ===========================================================  ==============
@@ -620,10 +753,10 @@ these cycles (``test=stall`` and ``test=inorder``), and the first
 placement needed no extra station.
 
 A release queue entry is held from the release grant until the merge pops
-it, and its credit is used again in the following cycle. Table 18 counts
+it, and its credit is used again in the following cycle. Table 21 counts
 that loop from a grant in cycle ``g``.
 
-.. table:: Table 18. Release queue loop
+.. table:: Table 21. Release queue loop
 
    =========  ===========================================================
    Cycle      Step
@@ -652,9 +785,9 @@ and 20,000 each for a lane and ``efe_tx``, 112,000 cells as placed. Those
 estimates are corrected here with the counts of the first synthesis and
 placement (flow at commit 5f01534). Synthesis maps to the ASAP7 cells,
 and placement adds scan flops, repair buffers and tap cells. Macros are
-counted apart. Table 19 gives the partitions.
+counted apart. Table 22 gives the partitions.
 
-.. table:: Table 19. Partition cell counts
+.. table:: Table 22. Partition cell counts
 
    ===================================  ============  ============
    Item                                 ``efe_lane``  ``efe_tx``
@@ -672,9 +805,9 @@ counted apart. Table 19 gives the partitions.
 
 The top's own logic maps to about 5,160 cells with the partitions as black
 boxes. Placed, it has 16,723 cells, including 7,409 buffers and 4,018
-taps. Table 20 adds up the levels.
+taps. Table 23 adds up the levels.
 
-.. table:: Table 20. Cell counts by level
+.. table:: Table 23. Cell counts by level
 
    ==================  ========  ============  ======  =============  ==============
    Level               Estimate  Placed        Copies  Placed in all  Sign-off limit
@@ -694,9 +827,9 @@ not padded toward the estimates, and no function was cut to meet them.
 The sign-off limits keep their own cell figures, and every measured count
 is within them.
 
-The parameters that set the main sizes are listed in table 21.
+The parameters that set the main sizes are listed in table 24.
 
-.. table:: Table 21. Sizing parameters
+.. table:: Table 24. Sizing parameters
 
    =========================  =====  ============  ================================================
    Parameter                  Value  Range         Sets
@@ -752,10 +885,10 @@ that the neighbours may use, the fourth after ``rst_n`` rises.
 quiet link and once during a replay. The design has one clock, so there is
 no transfer between clocks to test.
 
-The testbench has twelve runs. Table 22 lists them with the other checks
+The testbench has twelve runs. Table 25 lists them with the other checks
 and the design review rows that each covers.
 
-.. table:: Table 22. Runs and review rows
+.. table:: Table 25. Runs and review rows
 
    ============================  ==============================================================  ================  ============
    Run                           Covers                                                          Review rows       Status
@@ -783,14 +916,17 @@ and the design review rows that each covers.
    ``make model``                link protocol and lane pipeline models                          R7, R14           clean
    floorplan check               placed ``efe_tx`` and top against the floorplan targets         R8                placed
    sign-off                      hold-buffer share per partition, static IR at both levels       R9, R10           not run
-   flat timing                   the four lane contexts across both levels                       R13               not run
+   ``efe_tx`` routing            place-stage global route with no overflow and the pin plan of   G2                owed
+                                 table 10, then detailed routing with no DRC violation
+   flat timing                   the four lane contexts across both levels, insertion to the     R13, G1           owed
+                                 latest sink per partition and per macro at SS with derates
    ============================  ==============================================================  ================  ============
 
-The last two need the clock tree, routing and flat timing, which are not
-built yet. Table 23 gives the results of the runs made, all on the RTL at
+The last three need the clock tree, routing and flat timing, which are not
+built yet. Table 26 gives the results of the runs made, all on the RTL at
 commit 5f01534.
 
-.. table:: Table 23. Verification results
+.. table:: Table 26. Verification results
 
    ====================================  ===============================================================
    Check                                 Result
@@ -813,10 +949,10 @@ flat timing are not in these results.
 11 Hand-off views
 =================
 
-The Makefile builds the hand-off views listed in table 24 from the routed
+The Makefile builds the hand-off views listed in table 27 from the routed
 databases.
 
-.. table:: Table 24. Hand-off views
+.. table:: Table 27. Hand-off views
 
    =====================  ======================================  =====================================================
    View                   Levels                                  Content

@@ -85,7 +85,8 @@ ci-floorplan-fault:
 	fi
 	grep -q "rx_credit is on the north edge" $(BUILD)/fault/check_floorplan.log
 
-# The turned table must be the only one that the check reports.
+# The turned table must be the only one that the check reports, and the
+# moved flit bit the only pin behind its table.
 ci-tx-floorplan-fault:
 	mkdir -p $(BUILD)/fault
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/fault/turn_table.log tests/cases/turn_table.tcl
@@ -94,6 +95,12 @@ ci-tx-floorplan-fault:
 	  echo "check_floorplan passed an efe_tx with an outstanding table turned R90"; exit 1; \
 	fi
 	test "$$(grep -c 'is R90, not upright (R0, MY, MX or R180)' $(BUILD)/fault/check_tx_floorplan.log)" = 1
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/fault/move_link_pin.log tests/cases/move_link_pin.tcl
+	if LEVEL=efe_tx CHECK_DB=$(BUILD)/fault/moved_link_pin.odb $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	     -log $(BUILD)/fault/check_link_pin.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed an efe_tx with a link 1 pin behind its table"; exit 1; \
+	fi
+	test "$$(grep -c "lies on the far side of link 1's table" $(BUILD)/fault/check_link_pin.log)" = 1
 
 ci-top-floorplan-fault:
 	mkdir -p $(BUILD)/fault

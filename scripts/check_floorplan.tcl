@@ -31,10 +31,11 @@ if {[info exists ::env(PARTITION_BUILD)]} {
 # Ports not named under an edge belong on the edge listed with *. The top
 # has no utilization target, because each partition is held to its own,
 # and its outline stays within a fifth of 2:1.
-# Lanes stand one lane_channel apart on the site grid, and the transmit
-# partition is centred over them on the pin grid, which fixes the span of
-# each link's pins on its south edge. The top's north pins stand east of
-# the transmit partition.
+# Lanes stand one lane_channel apart on the M5 grid, and the transmit
+# partition is centred over them on the pin grid, which fixes where each
+# lane lies under it. Ports named under shared stand in the transmit
+# partition's shared column, and ports under layers on the layer given.
+# The top's north pins stand east of the transmit partition.
 # Top chain k passes through the partition pins at position k of through,
 # and balance is the widest spread in percent allowed among the chains that
 # the top's registers can even out.
@@ -51,11 +52,14 @@ set targets {
     utilization  {47 58}
     chains       3
     top_layer    M6
-    south        {tx* replay_count* ack* peer* clk rst_n}
-    east         {in0_* in1_* flow_drop_count* scan_*}
+    south        {tx* ack* peer* replay_count* flow_drop_count* clk rst_n}
+    east         {in0_* in1_* scan_*}
+    shared       {clk rst_n replay_count* flow_drop_count*}
+    layers       {in0_* M6 in1_* M6 scan_* M4}
     lane_channel 10.0
-    site_grid    0.054
+    lane_grid    0.048
     pin_grid     0.432
+    ack_slack    0.096
   }
   marietta_efe {
     aspect      {1.6 2.4}
@@ -118,9 +122,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Link of a transmit or acknowledgment pin name, or an empty string
+# Link of a transmit or acknowledgment pin name, or an empty string. The
+# replay counters are not link pins, because they leave efe_tx from its
+# shared column.
 proc pin_link {name} {
-  if {[regexp {^(tx|ack|peer|replay_count)(\d)} $name -> kind link]} {
+  if {[regexp {^(tx|ack|peer)(\d)} $name -> kind link]} {
     return $link
   }
   return ""
@@ -307,11 +313,12 @@ if {[dict exists $target lanes]} {
 }
 
 # ===========================================================================
-# Pins
+# Lanes under efe_tx
 # ===========================================================================
 
-# Lane spans in the transmit partition's own x, from the lane's die width,
-# the lane pitch and the centring of the partition over the four lanes
+# Lanes in the transmit partition's own x, from the lane's die width, the
+# lane pitch and the centring of the partition over the four lanes. The
+# lane's acknowledgment pins come from the same database.
 if {$level eq "efe_tx"} {
   if {![file exists $lane_database]} {
     puts "FAIL: no lane outline in $lane_database"
@@ -319,10 +326,22 @@ if {$level eq "efe_tx"} {
   }
   set lane [odb::dbDatabase_create]
   odb::read_db $lane $lane_database
-  set lane_width [um [[[[$lane getChip] getBlock] getDieArea] dx]]
+  set lane_block [[$lane getChip] getBlock]
+  set lane_width [um [[$lane_block getDieArea] dx]]
+  set lane_acks {}
+  foreach bterm [$lane_block getBTerms] {
+    if {[regexp {^(ack|peer)_} [$bterm getName]] && [llength [$bterm getBPins]]} {
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      lappend lane_acks [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
   odb::dbDatabase_destroy $lane
+  if {![llength $lane_acks]} {
+    puts "FAIL: no placed acknowledgment pins in $lane_database"
+    exit 1
+  }
 
-  set lane_pitch [snap_up [expr {$lane_width + [dict get $target lane_channel]}] [dict get $target site_grid]]
+  set lane_pitch [snap_up [expr {$lane_width + [dict get $target lane_channel]}] [dict get $target lane_grid]]
   set row_width  [expr {3 * $lane_pitch + $lane_width}]
   set width      [um [$die dx]]
   set transmit_x [snap_down [expr {($row_width - $width) / 2}] [dict get $target pin_grid]]
@@ -330,17 +349,239 @@ if {$level eq "efe_tx"} {
     $lane_width $lane_pitch $row_width $width $transmit_x]
 
   set lane_spans {}
+  set lane_ack_spans {}
   foreach link {0 1 2 3} {
-    set west [expr {max(0.0, $link * $lane_pitch - $transmit_x)}]
-    set east [expr {min($width, $link * $lane_pitch + $lane_width - $transmit_x)}]
+    set lane_west [expr {$link * $lane_pitch - $transmit_x}]
+    set west [expr {max(0.0, $lane_west)}]
+    set east [expr {min($width, $lane_west + $lane_width)}]
     if {$east <= $west} {
-      fail [format "lane %d lies outside efe_tx, at x = %.3f to %.3f um" $link \
-        [expr {$link * $lane_pitch - $transmit_x}] [expr {$link * $lane_pitch + $lane_width - $transmit_x}]]
+      fail [format "lane %d lies outside efe_tx, at x = %.3f to %.3f um" $link $lane_west [expr {$lane_west + $lane_width}]]
     }
     lappend lane_spans [list $west $east]
-    puts [format "lane %d under x = %7.3f to %7.3f um" $link $west $east]
+    lappend lane_ack_spans [list [expr {$lane_west + [tcl::mathfunc::min {*}$lane_acks]}] \
+                                 [expr {$lane_west + [tcl::mathfunc::max {*}$lane_acks]}]]
+    puts [format "lane %d under x = %7.3f to %7.3f um, acknowledgment pins at %7.3f to %7.3f um" \
+      $link $west $east {*}[lindex $lane_ack_spans end]]
   }
 }
+
+# ===========================================================================
+# Columns
+# ===========================================================================
+
+# Edge of a macro that holds its signal pins.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  if {[$pin xMin] == [$box xMin]} { return west }
+  if {[$pin xMax] == [$box xMax]} { return east }
+  if {[$pin yMin] == [$box yMin]} { return south }
+  return north
+}
+
+# Centre x in um of every placed cell on a macro's signal nets, leaving out
+# its clocks
+proc logic_xs {inst} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match -nocase *clk [[$iterm getMTerm] getName]]
+        || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$cell isPlaced] && ![[$cell getMaster] isBlock]} {
+        set box [$cell getBBox]
+        lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  return $xs
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# Link whose transmit flit port a table's read data reaches within a few
+# register stages, or an empty string. Buffers and inverters do not count
+# as stages, because placement adds them.
+proc table_link {inst} {
+  set visited [dict create]
+  set front [list [[$inst findITerm {rd_out[0]}] getNet]]
+  for {set stage 0} {$stage < 6 && [llength $front]} {incr stage} {
+    set next {}
+    while {[llength $front]} {
+      set front [lassign $front net]
+      if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^tx(\d)_flit} [$bterm getName] -> link]} {
+          return $link
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$cell getMaster] isBlock]} {
+          continue
+        }
+        set repeater [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && $repeater} {
+            lappend front [$output getNet]
+          } elseif {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+# Ingress port whose data word a flow table's read address comes from, or
+# an empty string
+proc flow_port {inst} {
+  set visited [dict create]
+  set front [list [[$inst findITerm {raddr_in[0]}] getNet]]
+  for {set stage 0} {$stage < 10 && [llength $front]} {incr stage} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^in(\d)_data} [$bterm getName] -> port]} {
+          return $port
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$cell getMaster] isBlock]} {
+          continue
+        }
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal] && ![string match {*CLK*} [[$input getMTerm] getName]]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+# efe_tx stands in nine columns, west to east: link 0, the tables of links
+# 0 and 1 back to back, link 1, the shared column, link 2, the tables of
+# links 2 and 3 back to back, link 3. The outer link columns run from the
+# core's edges to their tables and the inner ones are as wide, from their
+# tables inward. The shared column takes the rest.
+set columns     [dict create]
+set table_spans [dict create]
+set table_faces [dict create]
+set paired      0
+if {$level eq "efe_tx"} {
+  set outstanding [dict create]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+      continue
+    }
+    set link [table_link $inst]
+    if {$link eq "" || $link > 3} {
+      fail "[$inst getName] reaches no transmit flit port"
+    } elseif {[dict exists $outstanding $link]} {
+      fail "[$inst getName] is a second table of link $link"
+    } else {
+      dict set outstanding $link $inst
+    }
+  }
+  if {[lsort [dict keys $outstanding]] ne {0 1 2 3}} {
+    fail "outstanding tables found for links [lsort [dict keys $outstanding]], not 0 to 3, so the link columns are unknown"
+  }
+}
+
+if {$level eq "efe_tx" && [lsort [dict keys $outstanding]] eq {0 1 2 3}} {
+  foreach link {0 1 2 3} {
+    set inst [dict get $outstanding $link]
+    set box  [$inst getBBox]
+    dict set table_spans $link [list [um [$box xMin]] [um [$box xMax]]]
+    dict set table_faces $link [pin_edge $inst]
+    puts [format "table of link %d: %s, pins %s" $link [$inst getName] [dict get $table_faces $link]]
+  }
+
+  # Tables back to back in pairs, facing out into their links' columns
+  set paired 1
+  foreach {west_link east_link} {0 1 2 3} {
+    set joint_west [lindex [dict get $table_spans $west_link] 1]
+    set joint_east [lindex [dict get $table_spans $east_link] 0]
+    if {abs($joint_east - $joint_west) > 1e-6} {
+      fail [format "the tables of links %d and %d are not back to back: one ends at x = %.3f um, the next begins at %.3f um" \
+        $west_link $east_link $joint_west $joint_east]
+      set paired 0
+    }
+    foreach link [list $west_link $east_link] facing {west east} {
+      if {[dict get $table_faces $link] ne $facing} {
+        fail "the table of link $link faces [dict get $table_faces $link], not $facing into its link's column"
+        set paired 0
+      }
+    }
+  }
+  if {[lindex [dict get $table_spans 1] 1] > [lindex [dict get $table_spans 2] 0]} {
+    fail "the tables of links 0 and 1 are not west of those of links 2 and 3"
+    set paired 0
+  }
+  if {!$paired} {
+    fail "the link columns are unknown, because the tables do not stand in two back-to-back pairs"
+  }
+}
+
+if {$paired} {
+  set core_west  [um [$core xMin]]
+  set core_east  [um [$core xMax]]
+  set west_width [expr {[lindex [dict get $table_spans 0] 0] - $core_west}]
+  set east_width [expr {$core_east - [lindex [dict get $table_spans 3] 1]}]
+  dict set columns link0  [list $core_west [lindex [dict get $table_spans 0] 0]]
+  dict set columns table0 [dict get $table_spans 0]
+  dict set columns table1 [dict get $table_spans 1]
+  dict set columns link1  [list [lindex [dict get $table_spans 1] 1] [expr {[lindex [dict get $table_spans 1] 1] + $west_width}]]
+  dict set columns link2  [list [expr {[lindex [dict get $table_spans 2] 0] - $east_width}] [lindex [dict get $table_spans 2] 0]]
+  dict set columns table2 [dict get $table_spans 2]
+  dict set columns table3 [dict get $table_spans 3]
+  dict set columns link3  [list [lindex [dict get $table_spans 3] 1] $core_east]
+  dict set columns shared [list [lindex [dict get $columns link1] 1] [lindex [dict get $columns link2] 0]]
+  foreach name {link0 table0 table1 link1 shared link2 table2 table3 link3} {
+    lassign [dict get $columns $name] west east
+    if {$east <= $west} {
+      fail [format "column %s has no width, at x = %.3f to %.3f um" $name $west $east]
+    }
+    puts [format "column %-6s x = %8.3f to %8.3f um, %7.3f um wide" $name $west $east [expr {$east - $west}]]
+  }
+
+  # Each link column over its own lane
+  foreach link {0 1 2 3} {
+    lassign [dict get $columns link$link] west east
+    lassign [lindex $lane_spans $link] lane_west lane_east
+    if {$west < $lane_west - 1e-6 || $east > $lane_east + 1e-6} {
+      fail [format "link %d's column at x = %.3f to %.3f um is not over lane %d at %.3f to %.3f um" \
+        $link $west $east $link $lane_west $lane_east]
+    }
+  }
+}
+
+# ===========================================================================
+# Pins
+# ===========================================================================
 
 proc pin_side {bterm} {
   set die [[ord::get_db_block] getDieArea]
@@ -359,6 +600,20 @@ proc pin_side {bterm} {
 proc pin_x {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc pin_y {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc expected_side {target name} {
@@ -383,6 +638,8 @@ proc expected_side {target name} {
 set group_xs {}
 set side_counts {}
 set link_xs {}
+set ack_xs {}
+set east_ys {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -396,25 +653,63 @@ foreach bterm [$block getBTerms] {
   } elseif {$side ne $expected} {
     fail "$name is on the $side edge, not the $expected edge"
   }
+  set layer_wanted ""
+  if {[dict exists $target layers]} {
+    foreach {pattern layer} [dict get $target layers] {
+      if {[string match $pattern $name]} {
+        set layer_wanted $layer
+        break
+      }
+    }
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > [[$tech findLayer [dict get $target top_layer]] getRoutingLevel]} {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > [[$tech findLayer [dict get $target top_layer]] getRoutingLevel]} {
         fail "$name is above [dict get $target top_layer]"
+      }
+      if {$layer_wanted ne "" && [$layer getName] ne $layer_wanted} {
+        fail "$name is on [$layer getName], not $layer_wanted"
       }
     }
   }
 
-  # Each link's pins lie inside its own lane's span.
+  # Each link's pins lie in its own column, on its table's pin side, so
+  # that no link bus crosses a table.
   if {$level eq "efe_tx" && [set link [pin_link $name]] ne ""} {
     set x [pin_x $bterm]
-    lassign [lindex $lane_spans $link] west east
-    if {$x < $west - 1e-6 || $x > $east + 1e-6} {
-      fail [format "%s at x = %.3f um is not above lane %d at %.3f to %.3f um" $name $x $link $west $east]
-    }
     dict lappend link_xs $link $x
+    if {[regexp {^(ack|peer)} $name]} {
+      dict lappend ack_xs $link $x
+    }
+    if {[dict exists $columns link$link]} {
+      lassign [dict get $columns link$link] west east
+      if {$x < $west - 1e-6 || $x > $east + 1e-6} {
+        fail [format "%s at x = %.3f um lies outside link %d's column at %.3f to %.3f um" $name $x $link $west $east]
+      }
+      lassign [dict get $table_spans $link] table_west table_east
+      set facing [dict get $table_faces $link]
+      if {($facing eq "west" && $x > $table_west) || ($facing eq "east" && $x < $table_east)} {
+        fail [format "%s at x = %.3f um lies on the far side of link %d's table, which faces %s from x = %.3f um" \
+          $name $x $link $facing [expr {$facing eq "west" ? $table_west : $table_east}]]
+      }
+    }
   }
-  if {$level eq "efe_tx" && $name in {clk rst_n}} {
-    puts [format "%-5s on the %s edge at x = %.3f um" $name $side [pin_x $bterm]]
+
+  # Clock, reset and counters leave from the shared column.
+  if {[dict exists $target shared] && [matches_any [dict get $target shared] $name] && [dict exists $columns shared]} {
+    set x [pin_x $bterm]
+    lassign [dict get $columns shared] west east
+    if {$x < $west - 1e-6 || $x > $east + 1e-6} {
+      fail [format "%s at x = %.3f um lies outside the shared column at %.3f to %.3f um" $name $x $west $east]
+    }
+    if {$name in {clk rst_n}} {
+      puts [format "%-5s on the %s edge at x = %.3f um, %.3f um from the middle of the shared column" \
+        $name $side $x [expr {$x - ($west + $east) / 2}]]
+    }
+  }
+  if {$level eq "efe_tx" && $expected eq "east"} {
+    dict lappend east_ys [expr {[string match scan_* $name] ? "scan" : "ingress"}] [pin_y $bterm]
   }
 
   # The north pins of the top enter east of the transmit partition, where
@@ -443,6 +738,45 @@ if {$level eq "efe_tx"} {
   dict for {link xs} $link_xs {
     puts [format "link %d %4d pins  x = %7.3f to %7.3f um" $link [llength $xs] \
       [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  }
+
+  # Scan enters north of the ingress words.
+  if {![dict exists $east_ys scan] || ![dict exists $east_ys ingress]} {
+    fail "no scan or no ingress pins on the east edge"
+  } else {
+    set scan_south    [tcl::mathfunc::min {*}[dict get $east_ys scan]]
+    set ingress_north [tcl::mathfunc::max {*}[dict get $east_ys ingress]]
+    if {$scan_south <= $ingress_north} {
+      fail [format "scan pins begin at y = %.3f um, not north of the ingress pins, which end at y = %.3f um" \
+        $scan_south $ingress_north]
+    }
+    puts [format "east edge: ingress pins up to y = %.3f um, scan pins from y = %.3f um" $ingress_north $scan_south]
+  }
+
+  # A link's acknowledgment pins stand over the lane's own, moved only as
+  # far as its column's end forces them. The lane's pins sit in the middle
+  # of its north edge, so the jog is largest at the outer lanes.
+  foreach link {0 1 2 3} {
+    if {![dict exists $ack_xs $link]} {
+      fail "link $link has no acknowledgment pins"
+      continue
+    }
+    if {![dict exists $columns link$link]} {
+      continue
+    }
+    set xs [dict get $ack_xs $link]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    lassign [lindex $lane_ack_spans $link] under_west under_east
+    lassign [dict get $columns link$link] column_west column_east
+    set forced [expr {max(0.0, $column_west - $under_west) - max(0.0, $under_east - $column_east)}]
+    set jog    [expr {($west + $east - $under_west - $under_east) / 2}]
+    if {abs($jog - $forced) > [dict get $target ack_slack]} {
+      fail [format "link %d's acknowledgment pins at x = %.3f to %.3f um jog %.3f um from lane %d's, where its column forces %.3f um" \
+        $link $west $east $jog $link $forced]
+    }
+    puts [format "link %d acknowledgments x = %7.3f to %7.3f um, lane's at %7.3f to %7.3f um, jog %6.3f um (column forces %6.3f)" \
+      $link $west $east $under_west $under_east $jog $forced]
   }
 }
 if {[dict exists $group_xs north]} {
@@ -485,103 +819,11 @@ if {[dict exists $target order]} {
 # Macros
 # ===========================================================================
 
-# Edge of a macro that holds its signal pins.
-proc pin_edge {inst} {
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-      set pin [$iterm getBBox]
-      break
-    }
-  }
-  if {[$pin xMin] == [$box xMin]} { return west }
-  if {[$pin xMax] == [$box xMax]} { return east }
-  if {[$pin yMin] == [$box yMin]} { return south }
-  return north
-}
-
-# Mean x in um of the cells on a macro's signal nets, leaving out its clocks
-proc logic_x {inst} {
-  set sum 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [string match -nocase *clk [[$iterm getMTerm] getName]]
-        || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell ne $inst && [$cell isPlaced] && ![[$cell getMaster] isBlock]} {
-        set box [$cell getBBox]
-        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
-        incr count
-      }
-    }
-  }
-  if {!$count} {
-    return ""
-  }
-  return [um [expr {round($sum / $count)}]]
-}
-
-# Link whose transmit flit port a table's read data reaches within a few
-# register stages, or an empty string. Buffers and inverters do not count
-# as stages, because placement adds them.
-proc table_link {inst} {
-  set visited [dict create]
-  set front [list [[$inst findITerm {rd_out[0]}] getNet]]
-  for {set stage 0} {$stage < 6 && [llength $front]} {incr stage} {
-    set next {}
-    while {[llength $front]} {
-      set front [lassign $front net]
-      if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
-        continue
-      }
-      dict set visited [$net getName] 1
-      foreach bterm [$net getBTerms] {
-        if {[regexp {^tx(\d)_flit} [$bterm getName] -> link]} {
-          return $link
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set cell [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$cell getMaster] isBlock]} {
-          continue
-        }
-        set repeater [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]
-        foreach output [$cell getITerms] {
-          if {[$output isOutputSignal] && $repeater} {
-            lappend front [$output getNet]
-          } elseif {[$output isOutputSignal]} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return ""
-}
-
-# Outstanding tables stand over their own links' lanes, and the flow
-# tables east of all four.
-set tables_east ""
-foreach inst $macros {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set east [[$inst getBBox] xMax]
-    if {$tables_east eq "" || $east > $tables_east} {
-      set tables_east $east
-    }
-  }
-}
-
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_first {}
 foreach inst $macros {
   lappend west_first [list [[$inst getBBox] xMin] $inst]
 }
-set linked {}
 foreach entry [lsort -integer -index 0 $west_first] {
   set inst   [lindex $entry 1]
   set name   [$inst getName]
@@ -603,9 +845,10 @@ foreach entry [lsort -integer -index 0 $west_first] {
     if {$edge ne $facing} {
       fail "$name has its pins on the $edge side, away from the lane's logic"
     }
-  } elseif {$level eq "efe_tx"} {
-    set logic [logic_x $inst]
-    if {$logic ne ""} {
+  } elseif {$level eq "efe_tx" && $master ne "fakeram_256x128"} {
+    set xs [logic_xs $inst]
+    if {[llength $xs]} {
+      set logic  [mean $xs]
       set facing [expr {$logic < [um $middle] ? "west" : "east"}]
       if {$edge ne $facing} {
         fail [format "%s has its pins on the %s side, away from its logic at x = %.2f um" $name $edge $logic]
@@ -613,23 +856,34 @@ foreach entry [lsort -integer -index 0 $west_first] {
     }
   }
 
-  if {$level eq "efe_tx" && $master eq "fakeram_256x128"} {
-    set link [table_link $inst]
-    if {$link eq "" || $link > 3} {
-      fail "$name reaches no transmit flit port"
-    } elseif {$link in $linked} {
-      fail "$name is a second table of link $link"
-    } else {
-      lappend linked $link
-      lassign [lindex $lane_spans $link] west east
-      if {[um [$box xMin]] < $west - 1e-6 || [um [$box xMax]] > $east + 1e-6} {
-        fail [format "%s of link %d spans x = %.3f to %.3f um, beyond lane %d at %.3f to %.3f um" \
-          $name $link [um [$box xMin]] [um [$box xMax]] $link $west $east]
+  # An outstanding table's logic is centred in its link's column. Cells
+  # beyond the table's back edge are counted, because each of their nets
+  # crosses the table pair.
+  if {$level eq "efe_tx" && $master eq "fakeram_256x128" && [dict size $columns]} {
+    set link ""
+    dict for {candidate table} $outstanding {
+      if {$table eq $inst} {
+        set link $candidate
       }
-      puts [format "%s holds link %d, over lane %d at %.3f to %.3f um" $name $link $link $west $east]
     }
-  } elseif {$level eq "efe_tx" && $tables_east ne "" && [$box xMin] < $tables_east} {
-    fail "$name is not east of the outstanding tables, which end at x = [um $tables_east] um"
+    set xs [logic_xs $inst]
+    if {$link ne "" && [llength $xs]} {
+      set logic [mean $xs]
+      lassign [dict get $columns link$link] west east
+      set back [expr {$edge eq "west" ? [um [$box xMax]] : [um [$box xMin]]}]
+      set beyond 0
+      foreach x $xs {
+        if {($edge eq "west" && $x > $back) || ($edge eq "east" && $x < $back)} {
+          incr beyond
+        }
+      }
+      if {$logic < $west || $logic > $east} {
+        fail [format "%s has its logic centred at x = %.2f um, outside link %d's column at %.3f to %.3f um (%d of %d cells beyond its back edge)" \
+          $name $logic $link $west $east $beyond [llength $xs]]
+      }
+      puts [format "%s holds link %d, logic centred at x = %.2f um, %d of %d cells beyond its back edge" \
+        $name $link $logic $beyond [llength $xs]]
+    }
   }
 
   # Keep-outs: no row within a micron of the macro, and a soft blockage
@@ -663,8 +917,56 @@ foreach entry [lsort -integer -index 0 $west_first] {
     fail "$name has no keep-out along its $edge pin edge"
   }
 }
-if {$level eq "efe_tx" && [llength $linked] != 4} {
-  fail "outstanding tables found for links [lsort $linked], not 0 to 3"
+
+# Both flow tables stand in the shared column against the north edge, the
+# table of ingress port 0 at its west side facing east and that of port 1
+# at its east side facing west, with the lookup between them.
+if {$level eq "efe_tx"} {
+  set flow_tables [dict create]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      continue
+    }
+    set port [flow_port $inst]
+    if {$port eq ""} {
+      fail "[$inst getName] reads its address from no ingress data port"
+    } elseif {[dict exists $flow_tables $port]} {
+      fail "[$inst getName] is a second flow table of ingress port $port"
+    } else {
+      dict set flow_tables $port $inst
+    }
+  }
+  if {[lsort [dict keys $flow_tables]] ne {0 1}} {
+    fail "flow tables found for ingress ports [lsort [dict keys $flow_tables]], not 0 and 1"
+  } else {
+    foreach port {0 1} facing {east west} {
+      set inst [dict get $flow_tables $port]
+      set name [$inst getName]
+      set box  [$inst getBBox]
+      if {[pin_edge $inst] ne $facing} {
+        fail "the flow table of ingress port $port faces [pin_edge $inst], not $facing"
+      }
+      if {[dict exists $columns shared]} {
+        lassign [dict get $columns shared] west east
+        if {[um [$box xMin]] < $west - 1e-6 || [um [$box xMax]] > $east + 1e-6} {
+          fail [format "%s spans x = %.3f to %.3f um, outside the shared column at %.3f to %.3f um" \
+            $name [um [$box xMin]] [um [$box xMax]] $west $east]
+        }
+      }
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax] && [$row_box yMin] >= [$box yMax]} {
+          fail "$name has row [$row getName] between it and the north edge"
+          break
+        }
+      }
+      puts [format "flow table of ingress port %d: %s, x = %.3f to %.3f um, pins %s" \
+        $port $name [um [$box xMin]] [um [$box xMax]] [pin_edge $inst]]
+    }
+    if {[[[dict get $flow_tables 0] getBBox] xMax] > [[[dict get $flow_tables 1] getBBox] xMin]} {
+      fail "the flow table of ingress port 0 is not west of that of port 1"
+    }
+  }
 }
 
 # ===========================================================================

@@ -91,6 +91,25 @@ proc macro_clock_pins {inst} {
   return $found
 }
 
+# Hold repair may keep a larger margin at the macros' data inputs than at
+# the flops, as an absolute hold uncertainty on every macro clock pin in
+# MACRO_HOLD_UNCERTAINTY ps. It replaces the clock's own on those pins, and
+# is taken off again after the repair so that the reports match sign-off.
+proc macro_hold_margin {action} {
+  if {![info exists ::env(MACRO_HOLD_UNCERTAINTY)]} {
+    return
+  }
+  set pins {}
+  foreach inst [macros] {
+    lappend pins {*}[macro_clock_pins $inst]
+  }
+  if {$action eq "set"} {
+    set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 # ===========================================================================
 # Reports
 # ===========================================================================

@@ -173,7 +173,7 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set clock [$gate findITerm CLK]
     set delay [odb::dbInst_create $block $delay_master "clock_gate_delay_$index"]
-    set net [odb::dbNet_create $block "clock_gate_delay_$index"]
+    set net [odb::dbNet_create $block "clock_gate_clock_$index"]
     $net setSigType CLOCK
     [$delay findITerm A] connect [$clock getNet]
     $clock disconnect
@@ -505,7 +505,9 @@ foreach inst [$block getInsts] {
 }
 set hold_buffer [master_area [[ord::get_db] findMaster $::env(HOLD_BUFFER_CELL)]]
 set hold_percent [expr {min(100.0, 100.0 * $::env(HOLD_BUFFER_AREA) / 100.0 * $cell_area / $hold_buffer / $instances)}]
+macro_hold_margin set
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $hold_percent
+macro_hold_margin unset
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # ===========================================================================

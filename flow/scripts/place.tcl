@@ -95,7 +95,19 @@ proc stitch_chains {} {
 # Synthesis buffers go, so that placement and repair start from the logic.
 remove_buffers
 
+# A level may hold groups of cells to regions for global placement alone.
+if {[file exists $::env(LEVEL_DIR)/place.tcl]} {
+  source $::env(LEVEL_DIR)/place.tcl
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 stitch_chains
 

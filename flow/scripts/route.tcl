@@ -26,7 +26,9 @@ report_corners 7_route_global
 # repaired cells are legalized and their nets routed again.
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_DELAY_CELLS)
+  macro_hold_margin set
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  macro_hold_margin unset
   set_dont_use $::env(HOLD_DELAY_CELLS)
   global_route -start_incremental
   detailed_placement

@@ -14,15 +14,28 @@
 export CTS_OPTIONS := -no_obstruction_aware
 
 # ===========================================================================
+# Repair
+# ===========================================================================
+
+# The tables' data inputs are repaired for hold with 10 ps more in hand
+# than the flops. On the extracted routes of run r04 sign-off read hold at
+# the fast corner 8.7 ps worse than the global-route estimate at a table's
+# write data input. A 15 ps margin on every endpoint instead took the hold
+# buffers from 4.2% to 9.4% of the cell area, over the 8% limit.
+export MACRO_HOLD_UNCERTAINTY := 20
+
+# Repair after global route keeps 15% under the slew limits. Detailed
+# routing lengthened the nets that cross the tables, and sign-off found
+# 29 pins up to 11% over 0.32 ns at the slow corner.
+export SLEW_MARGIN := 15
+
+# ===========================================================================
 # Routing
 # ===========================================================================
 
-# Outstanding table 3 fills the west of lane 3's span and the flow tables
-# its east, so the ingress pins, the flow tables' nets and link 3's pins
-# cross table 3 on M6 alone, about 800 nets over 84 um. Global route keeps
-# no reserve on M6, where no cell pin takes a track. The pins under tables
-# 0 and 3 escape sideways on M2 and M4 in the rows below the tables, and
-# vertically on M5 beside them, which keep 15% in reserve. With the stock
-# 25% on every layer the placed block overflowed by 2,481, all of it over
-# table 3 and at those pins.
+# Every bus across a pair of outstanding tables takes M6, the only
+# horizontal layer over them, and no cell pin takes an M6 track, so global
+# route keeps no reserve there. M5, M4 and M2 keep 15%, since the link
+# columns' pins escape on them from the south edge. With the stock 25% on
+# every layer the r04 floorplan overflowed by 2,481 gcells.
 export ROUTE_LAYER_ADJUSTMENTS := M6 0.0 M5 0.15 M4 0.15 M2 0.15
