@@ -171,6 +171,31 @@ proc port_bits {args} {
   return $bits
 }
 
+# M5 tracks of a north or south pin row that keep clear of the level's M5
+# supply straps, where M5_STRAPS gives their offset from the core (to the
+# first strap's centre), pitch, width and spacing as the level's grid draws
+# them. A pin under a strap can
+# be reached only around the strap's via stack, and detailed routing left
+# shorts there. Without M5_STRAPS the list is empty and the row is spread
+# evenly instead.
+proc free_pin_tracks {edge from to pitch offset} {
+  if {$edge ni {north south} || ![info exists ::env(M5_STRAPS)]} {
+    return {}
+  }
+  lassign $::env(M5_STRAPS) strap_offset strap_pitch strap_width strap_spacing
+  set core_west [um [[core_box] xMin]]
+  set span [expr {2 * $strap_width + $strap_spacing}]
+  set tracks {}
+  for {set k [expr {int(ceil(($from - $offset) / $pitch))}]} {$offset + $k * $pitch <= $to + 1e-9} {incr k} {
+    set x [expr {$offset + $k * $pitch}]
+    set phase [expr {fmod($x - $core_west - $strap_offset + $strap_width / 2 + 100 * $strap_pitch, $strap_pitch)}]
+    if {$phase > $span + $pitch && $phase < $strap_pitch - $pitch} {
+      lappend tracks $x
+    }
+  }
+  return $tracks
+}
+
 # Spreads pins evenly along one edge between two offsets in um, on the
 # tracks of M5 (north, south) or M4 (east, west), in the order given. A
 # pin that rounds onto a track past either offset takes the track inside.
@@ -187,14 +212,22 @@ proc place_pin_row {edge names from to {side_layer M4}} {
   }
   set count [llength $names]
   set step [expr {max($pitch, ($to - $from) / $count)}]
+  set tracks [free_pin_tracks $edge $from $to $pitch $offset]
+  if {[llength $tracks] && [llength $tracks] < $count} {
+    error "[llength $tracks] free M5 tracks for $count pins between x = $from and $to um"
+  }
   set index 0
   foreach name $names {
-    set along [expr {$from + ($index + 0.5) * $step}]
-    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
-    if {$along > $to} {
-      set along [expr {$along - $pitch}]
-    } elseif {$along < $from} {
-      set along [expr {$along + $pitch}]
+    if {[llength $tracks]} {
+      set along [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
+    } else {
+      set along [expr {$from + ($index + 0.5) * $step}]
+      set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+      if {$along > $to} {
+        set along [expr {$along - $pitch}]
+      } elseif {$along < $from} {
+        set along [expr {$along + $pitch}]
+      }
     }
     switch $edge {
       north {

@@ -3,6 +3,16 @@
 # ===========================================================================
 
 # ===========================================================================
+# Power grid and pins
+# ===========================================================================
+
+# M5 straps: offset from the core, pitch, width and spacing (um). The
+# south-edge pins keep off their tracks, because detailed routing left
+# shorts against the strap's via stack at link 1's pins, which stand 14.6
+# to the um there.
+export M5_STRAPS := 0.3 5.4 0.12 0.072
+
+# ===========================================================================
 # Clock tree
 # ===========================================================================
 
