@@ -21,8 +21,8 @@ CELL_LIBS := $(foreach vt,L R SL,$(call logic_libs,$(vt)) $(call flop_lib,$(vt))
 latest_db = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb 7_route.odb 6_cts.odb)) $(BUILD)/$(1)/5_place.odb)
 
 .PHONY: checks checks-summary checks-fault checks-fault-placed
-.PHONY: scan-sim scan-chains shares flat-timing flat-netlists ir-split
-.PHONY: scan-sim-fault shares-fault flat-timing-fault ir-split-fault
+.PHONY: scan-sim scan-chains scan-shift shares flat-timing flat-netlists ir-split
+.PHONY: scan-sim-fault scan-sim-fault-swapped shares-fault flat-timing-fault ir-split-fault
 .PHONY: $(addprefix scan-sim-,$(CHECK_LEVELS)) $(addprefix shares-,$(CHECK_LEVELS))
 
 $(addprefix scan-sim-,$(CHECK_LEVELS)):
@@ -91,11 +91,15 @@ checks-fault: checks-fault-placed flat-timing-fault
 # ===========================================================================
 
 # The top's chains run through the partitions, so their netlists and chain
-# tables are made first and linked under the top's netlist.
+# tables are made first and linked under the top's netlist. A partition's
+# database can be named in SCAN_DB_<partition>, and SCAN_ROOT moves every
+# netlist and chain table out of the checks folder.
+SCAN_ROOT     ?= $(CHECKS)/scan
 SCAN_DB       ?= $(call latest_db,$(LEVEL))
-SCAN_DIR      ?= $(CHECKS)/scan/$(LEVEL)
+SCAN_DIR      ?= $(SCAN_ROOT)/$(LEVEL)
 SCAN_NETLISTS := $(SCAN_DIR)/$(LEVEL).v \
-                 $(if $(filter $(TOP),$(LEVEL)),$(foreach p,$(PARTITIONS),$(CHECKS)/scan/$(p)/$(p).v))
+                 $(if $(filter $(TOP),$(LEVEL)),$(foreach p,$(PARTITIONS),$(SCAN_ROOT)/$(p)/$(p).v))
+$(foreach p,$(PARTITIONS),$(eval SCAN_DB_$(p) ?= $(call latest_db,$(p))))
 
 # Cell models are made from the Liberty. The clock gate has none there, so
 # the bench brings its own.
@@ -106,14 +110,13 @@ $(CHECKS)/scan/cells.v:
 scan-chains:
 	mkdir -p $(SCAN_DIR)
 	NETLIST_DB=$(SCAN_DB) NETLIST=$(SCAN_DIR)/$(LEVEL).v $(RUN_CHECK) scripts/write_netlist.tcl
-	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) PARTITION_SCAN=$(CHECKS)/scan \
+	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) PARTITION_SCAN=$(SCAN_ROOT) \
 	  $(RUN_CHECK) -log $(SCAN_DIR)/chains.log scripts/scan_chains.tcl
 
-scan-sim: $(CHECKS)/scan/cells.v
-ifeq ($(LEVEL),$(TOP))
-	$(foreach p,$(PARTITIONS),$(MAKE) scan-chains LEVEL=$(p) SCAN_DB=$(call latest_db,$(p)) SCAN_DIR=$(CHECKS)/scan/$(p) &&) true
-endif
-	$(MAKE) scan-chains
+# The shift reads the netlists and chain table that scan-chains left in
+# SCAN_DIR.
+scan-shift: $(CHECKS)/scan/cells.v
+	rm -f $(SCAN_DIR)/scan.vvp $(SCAN_DIR)/scan.log
 	$(IVERILOG) -g2012 -DSCAN_LEVEL=$(LEVEL) -Pscan_shift_tb.CHAINS=$$(wc -l < $(SCAN_DIR)/chains.txt) \
 	  -s scan_shift_tb -o $(SCAN_DIR)/scan.vvp \
 	  $< tb/ICGx1_ASAP7_75t_R.sv rtl/macros/*.sv $(SCAN_NETLISTS) tb/scan_shift_tb.sv
@@ -121,9 +124,16 @@ endif
 	  status=$$?; cat $(SCAN_DIR)/scan.log; exit $$status
 	grep -qx PASS $(SCAN_DIR)/scan.log
 
+scan-sim: $(CHECKS)/scan/cells.v
+ifeq ($(LEVEL),$(TOP))
+	$(foreach p,$(PARTITIONS),$(MAKE) scan-chains LEVEL=$(p) SCAN_DB=$(SCAN_DB_$(p)) SCAN_DIR=$(SCAN_ROOT)/$(p) &&) true
+endif
+	$(MAKE) scan-chains
+	$(MAKE) scan-shift
+
 # One lane flop with its SE tied low must fail the lane's chain, although
 # the chain's wiring is whole.
-scan-sim-fault: $(CHECKS)/scan/cells.v
+scan-sim-fault: $(CHECKS)/scan/cells.v scan-sim-fault-swapped
 	mkdir -p $(BUILD)/fault
 	FAULT_DB=$(call latest_db,efe_lane) \
 	  $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/fault/scan_enable_tied.log tests/cases/scan_enable_tied.tcl
@@ -132,6 +142,19 @@ scan-sim-fault: $(CHECKS)/scan/cells.v
 	  echo "scan-sim passed a lane with one flop out of shift"; exit 1; \
 	fi
 	grep -x "FIGURE efe_lane_scan_shift_chains_failed 1" $(BUILD)/fault/scan_lane/scan.log
+
+# Two lane flops whose scan inputs are swapped in the netlist, and not in
+# the database that the chain table comes from, must fail the shift.
+FAULT_SWAPPED ?= $(BUILD)/fault/scan_swapped
+
+scan-sim-fault-swapped: $(CHECKS)/scan/cells.v
+	$(MAKE) scan-chains LEVEL=efe_lane SCAN_DB=$(call latest_db,efe_lane) SCAN_DIR=$(FAULT_SWAPPED)
+	$(TCLSH) tests/cases/swapped_scan_inputs.tcl $(FAULT_SWAPPED)/efe_lane.v
+	if $(MAKE) scan-shift LEVEL=efe_lane SCAN_DIR=$(FAULT_SWAPPED) > $(FAULT_SWAPPED)/shift.log 2>&1; then \
+	  echo "scan-sim passed a lane netlist with two scan inputs swapped"; exit 1; \
+	fi
+	grep -x "FIGURE efe_lane_scan_shift_chains_failed 1" $(FAULT_SWAPPED)/scan.log
+	grep "^0 .*FAIL: the pattern came out after" $(FAULT_SWAPPED)/scan.log
 
 # ===========================================================================
 # Shares, utilization and channels

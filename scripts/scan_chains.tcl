@@ -22,14 +22,20 @@ proc is_scan_flop {inst} {
 
 # Where a scan net leads, past buffers and inverters: {kind object
 # inversions} for each scan input of a flop, scan input pin of a partition
-# or scan output port found.
+# or scan output port found. Top scan nets cross the die on long repeater
+# chains, so the search has no depth limit.
 proc scan_loads {net} {
   set found {}
+  set visited [dict create]
   set front [list [list $net 0]]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  while {[llength $front]} {
     set next {}
     foreach entry $front {
       lassign $entry net inversions
+      if {[dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
           lappend found [list port $bterm $inversions]
@@ -94,9 +100,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each chain is followed from its scan_in port until it reaches a scan_out
-# port. A partition counts with its own chain's length and inversion.
+# Each chain is followed from its scan_in port until it reaches the
+# scan_out port of the same index. A partition counts with its own chain's
+# length and inversion.
 set partitions [dict create]
+set longest_partition 0
 set on_chains 0
 set broken 0
 set table {}
@@ -121,6 +129,10 @@ foreach entry $scan_ins {
     lassign [lindex $loads 0] kind object inverted
     incr inversions $inverted
     if {$kind eq "port"} {
+      if {[$object getName] ne [string map {scan_in scan_out} [$bterm getName]]} {
+        puts "chain $index: ends on [$object getName] after $length flops"
+        break
+      }
       set output [$object getName]
       break
     } elseif {$kind eq "flop"} {
@@ -140,6 +152,7 @@ foreach entry $scan_ins {
         break
       }
       incr length $through
+      set longest_partition [expr {max($longest_partition, $through)}]
       incr inversions $through_inverted
       set net [[$inst findITerm $through_output] getNet]
     }
@@ -174,4 +187,21 @@ puts "scan flops of the level on a chain: $on_chains of $flops"
 if {!$broken && $on_chains != $flops} {
   puts "FAIL: [expr {$flops - $on_chains}] scan flops are on no chain"
   exit 1
+}
+
+# Chains are stitched to one length, the shortest that takes every flop,
+# unless a partition's own chain is longer still.
+if {!$broken} {
+  set total 0
+  set longest 0
+  foreach row $table {
+    incr total [lindex $row 1]
+    set longest [expr {max($longest, [lindex $row 1])}]
+  }
+  set even [expr {max(($total + [llength $table] - 1) / [llength $table], $longest_partition)}]
+  puts "longest chain: $longest flops, $even when balanced"
+  if {$longest > $even} {
+    puts "FAIL: the longest chain has $longest flops, more than the $even of balanced chains"
+    exit 1
+  }
 }

@@ -180,7 +180,7 @@ module scan_shift_tb #(
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (lengths[chain] < 1) begin
         failed++;
-        $display("%-5d %-12s %-12s %7s %9s  FAIL: the chain does not reach a scan output", chain, inputs[chain],
+        $display("%-5d %-12s %-12s %7s %9s  FAIL: the chain does not reach its scan output", chain, inputs[chain],
                  outputs[chain], "-", "-");
         continue;
       end
