@@ -53,6 +53,60 @@ proc inst_centre {inst} {
 }
 
 # ===========================================================================
+# Partitions without a clock tree
+# ===========================================================================
+# A view written from the placed partition carries its unbuilt clock net.
+# Its clock pin then loads the tap with every flop's clock pin (2.2 pF for
+# efe_tx), and its clock tree paths span 79 to 2,581 ps, so no arrival or
+# interface slack through it means anything once clocks propagate. Such a
+# partition is left out of the balancing and the flat figures, and its
+# arcs are disabled, so that repair does not chase them. Disabling the
+# instance alone leaves the setup and hold checks at its inputs, so the
+# arcs from its clock pin go as well. The clock report and the log name it.
+proc unbuilt_partitions {} {
+  set found {}
+  foreach inst [macros] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::view_sources $master]} {
+      set path [file join $::env(PARTITION_BUILD) $master abstract ${master}_slow.rpt]
+      if {![file exists $path]} {
+        error "no view report $path"
+      }
+      set file [open $path]
+      set text [read $file]
+      close $file
+      if {![regexp {(?n)^source\s+([^,\s]+)} $text -> source]} {
+        error "no source line in $path"
+      }
+      dict set ::view_sources $master $source
+    }
+    if {[dict get $::view_sources $master] ne "final.odb"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set view_sources [dict create]
+
+proc is_unbuilt {name} {
+  foreach inst [unbuilt_partitions] {
+    if {[$inst getName] eq $name} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc untime_unbuilt_partitions {} {
+  foreach inst [unbuilt_partitions] {
+    set master [[$inst getMaster] getName]
+    puts "WARNING: [$inst getName] ($master) has a view of the placed partition, [dict get $::view_sources $master]; its arcs are disabled and its clock is not balanced"
+    set_disable_timing [get_cells [$inst getName]]
+    set_disable_timing -from clk [get_cells [$inst getName]]
+  }
+}
+
+# ===========================================================================
 # Partition insertion
 # ===========================================================================
 
@@ -172,6 +226,9 @@ proc clock_groups {} {
     if {[regexp {^clock_branch_(\d+)$} $name -> branch]} {
       set group strip_$branch
     } elseif {$name eq "clock_tap_tx"} {
+      if {[is_unbuilt u_tx]} {
+        continue
+      }
       set group u_tx
     } elseif {![regexp {^clock_tap_(.+)$} $name -> group] || [string match strip_* $group]} {
       continue
@@ -182,7 +239,7 @@ proc clock_groups {} {
     }
   }
   foreach inst [macros] {
-    if {[string match u_lane* [$inst getName]]} {
+    if {[string match u_lane* [$inst getName]] && ![is_unbuilt [$inst getName]]} {
       dict set ::entries [$inst getName] [$inst findITerm clk]
     }
   }
@@ -256,7 +313,7 @@ proc arrivals {} {
 proc delay_count {group} {
   set count 0
   set net [[dict get $::entries $group] getNet]
-  while {[string match clock_delay_* [$net getName]]} {
+  while {[string match clock_delayed_* [$net getName]]} {
     incr count
     set buffer [[$net getFirstOutput] getInst]
     set net [[$buffer findITerm A] getNet]
@@ -264,14 +321,17 @@ proc delay_count {group} {
   return $count
 }
 
+# Buffer clock_delay_N drives net clock_delayed_N. A cell and a net of one
+# name make a netlist that Icarus rejects, and SPEF readers then lose the
+# net's parasitics.
 proc insert_delay {group} {
   set block [ord::get_db_block]
-  while {[$block findInst clock_delay_$::delays] ne "NULL" || [$block findNet clock_delay_$::delays] ne "NULL"} {
+  while {[$block findInst clock_delay_$::delays] ne "NULL" || [$block findNet clock_delayed_$::delays] ne "NULL"} {
     incr ::delays
   }
   set entry [dict get $::entries $group]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] clock_delay_$::delays]
-  set net [odb::dbNet_create $block clock_delay_$::delays]
+  set net [odb::dbNet_create $block clock_delayed_$::delays]
   $net setSigType CLOCK
   set feed [$entry getNet]
   $entry disconnect
@@ -430,6 +490,10 @@ proc report_top_clock {stage} {
     lassign [dict get $flat $corner] top_low top_mean top_high
     foreach inst [macros] {
       set arrival [dict get [sink_arrivals [get_pins "[$inst getName]/clk"]] $corner]
+      if {[is_unbuilt [$inst getName]]} {
+        lappend lines [format "%-8s %-8s %9.1f %9s %9s %9s %9s" $corner [$inst getName] $arrival - - - -]
+        continue
+      }
       lassign [dict get [partition_insertion [[$inst getMaster] getName]] $corner] low mean high
       set low  [expr {$arrival + $low}]
       set mean [expr {$arrival + $mean}]
@@ -439,6 +503,11 @@ proc report_top_clock {stage} {
       set top_high [expr {max($top_high, $high)}]
     }
     dict set flat $corner [list $top_low $top_high]
+  }
+
+  set left_out [lmap inst [unbuilt_partitions] {$inst getName}]
+  if {[llength $left_out]} {
+    lappend lines "" "Not measured: $left_out, whose view has no clock tree, so the flat figures leave it out"
   }
 
   lappend lines "" "Flat over both levels"

@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/top/routing.tcl
 read_corner_libraries
 read_db $out/5_place.odb
 read_constraints
+untime_unbuilt_partitions
 set block  [ord::get_db_block]
 set layout [top_layout]
 
@@ -74,10 +75,14 @@ foreach iterm [$clock_net getITerms] {
 # Trunk and taps
 # ===========================================================================
 # A buffer of the root type at {x y} um between two nets, the output net
-# made when missing.
+# made when missing. Buffer and net never share a name, because Icarus
+# rejects such a netlist and SPEF readers lose the net's parasitics.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 proc clock_buffer {name x y input output} {
   set block [ord::get_db_block]
+  if {$name eq $output || [$block findNet $name] ne "NULL" || [$block findInst $output] ne "NULL"} {
+    error "clock buffer $name and net $output would share a name with a net or a cell"
+  }
   set inst [odb::dbInst_create $block $::buffer_master $name]
   set net [$block findNet $output]
   if {$net eq "NULL"} {
@@ -113,8 +118,8 @@ foreach iterm $partition_pins {
 
 # Two trunk buffers at the quarter points drive one half of the spine each.
 set trunks [dict create \
-  west [clock_buffer clock_trunk_west [expr {$width / 4}] $spine_centre $root_net clock_trunk_west] \
-  east [clock_buffer clock_trunk_east [expr {3 * $width / 4}] $spine_centre $root_net clock_trunk_east]]
+  west [clock_buffer clock_trunk_west [expr {$width / 4}] $spine_centre $root_net clock_trunk_west_net] \
+  east [clock_buffer clock_trunk_east [expr {3 * $width / 4}] $spine_centre $root_net clock_trunk_east_net]]
 proc trunk_at {x} {
   return [dict get $::trunks [expr {$x < $::middle ? "west" : "east"}]]
 }
@@ -144,7 +149,7 @@ dict for {group iterms} $members {
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   if {[regexp {^strip_(\d+)$} $group -> branch]} {
     set x [lindex $branches $branch]
-    set top [clock_buffer clock_branch_$branch $x $spine_bottom [trunk_at $x] clock_branch_$branch]
+    set top [clock_buffer clock_branch_$branch $x $spine_bottom [trunk_at $x] clock_branch_${branch}_net]
     set net [clock_buffer clock_tap_$group $x [expr {[dict get $layout lanes_bottom] - 1.0}] $top clock_$group]
   } else {
     set net [clock_buffer clock_tap_$group $x $y [trunk_at $x] clock_$group]
@@ -199,15 +204,6 @@ if {[balance_round]} {
 report_balance 6_cts
 
 # ===========================================================================
-# Port budgets on the built tree
-# ===========================================================================
-# The constraints are read again, so that the port budgets count from the
-# mean arrival of the balanced tree.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# ===========================================================================
 # Repair on global routes
 # ===========================================================================
 # The routed trunks and strip branches come out 20 to 35 ps later at the
@@ -216,6 +212,16 @@ set_propagated_clock [all_clocks]
 # at the fast corner once routed, with the share spent.
 global_route_layers
 global_route -congestion_report_file $reports/6_cts_congestion.rpt
+estimate_parasitics -global_routing
+
+# The constraints are read again on the routes, because the port budgets
+# count from the register nearest the mean arrival when they are read.
+# Read on the placement estimate, they took a register 25 ps early at the
+# fast corner, and hold repair put up to three buffers on every input port.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+untime_unbuilt_partitions
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_top_clock 6_cts_pre_repair
 

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/top/clocks.tcl
 
 load_built_design $out/7_route.odb
+untime_unbuilt_partitions
 global_connect
 
 # The layout deck and sign-off read these, so they are written before any
@@ -24,6 +25,16 @@ write_spef $out/final.spef
 # The kit has one set of extraction rules, so both corners read the same
 # file. Each corner reads it on its own, or the fast corner keeps the slow
 # corner's wire delays.
+read_spef -corner slow $out/final.spef
+read_spef -corner fast $out/final.spef
+
+# The constraints are read again on the extracted wires, so that the port
+# budgets count from the register nearest the mean arrival, as in
+# sign-off. A load set after the parasitics is timed wrongly until they are
+# read again.
+read_sdc $::env(SDC_FILE)
+untime_unbuilt_partitions
+set_propagated_clock [all_clocks]
 read_spef -corner slow $out/final.spef
 read_spef -corner fast $out/final.spef
 

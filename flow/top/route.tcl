@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/top/clocks.tcl
 source $::env(FLOW_DIR)/top/routing.tcl
 
 load_built_design $out/6_cts.odb
+untime_unbuilt_partitions
 set block [ord::get_db_block]
 
 # ===========================================================================
@@ -43,10 +44,21 @@ close $file
 # In the first routing the router ran ingress nets along efe_tx's east edge
 # this way, which left seven M6 shorts that no iteration removed. A band of
 # M7 along those edges keeps the wires out.
+#
+# With the band alone the router still took one ingress net up M7 just
+# west of it, from a driver in the spine under efe_tx's east end, and ran
+# M6 through the keep-out to the pin, two shorts that no iteration removed.
+# A partition against the north edge has no top pin or cell north of it,
+# so no top net crosses it, and M7 is blocked over all of it.
 set band [dbu 0.4]
 set m7 [[ord::get_db_tech] findLayer M7]
+set die_top [[$block getDieArea] yMax]
 foreach inst [macros] {
   set box [$inst getBBox]
+  if {[$box yMax] >= $die_top} {
+    odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    continue
+  }
   odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $band}] [$box yMax]
   odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $band}] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -58,7 +70,13 @@ global_route_layers
 
 # Any overflow stops the stage.
 global_route -congestion_report_file $reports/7_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
 
+# The port budgets count from the register nearest the mean arrival on the
+# routes, as after the tree.
+read_sdc $::env(SDC_FILE)
+untime_unbuilt_partitions
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corners 7_route_global
 report_top_clock 7_route_global

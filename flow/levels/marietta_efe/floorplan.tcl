@@ -7,10 +7,16 @@
 set m5_pitch       0.048
 set row_height     0.27
 set track_grid     0.432
-set strip_height   [expr {40 * $row_height}]
-set spine_height   [expr {72 * $row_height}]
 set channel_width  10.0
 set east_width     60.0
+
+# The strip and the spine carry every net that runs along the lane row, so
+# they are sized for routing, not for cells. With 30 and 60 rows both
+# overflowed in global routing where the lanes' flit and acknowledgment
+# pins sit beside efe_tx's. With 40 and 80 rows the route has no overflow,
+# and the outline stays under 72,000 um2 with efe_tx 87.48 um tall.
+set strip_height   [expr {40 * $row_height}]
+set spine_height   [expr {80 * $row_height}]
 
 # The top's outline follows from the partitions alone, so the area figures
 # that the shared script passes in are not used here.
