@@ -340,24 +340,29 @@ output, the configuration and the counters is planned to cross tables 0
 and 1 (about 180 nets). Link 3's share (about 180 nets) and the ingress
 path (2 x 130 nets), which enters on M6 at the east edge, are planned to
 cross tables 2 and 3. Table 9 gives the signal nets of the placed database
-of run r05 that have pins on both sides of each pair.
+of run r05c that have pins on both sides of each pair.
 
-.. table:: Table 9. Nets across the table pairs, run r05
+.. table:: Table 9. Nets across the table pairs, run r05c
 
    ===============  =================  ===========  ===========  ===================  =========
    Pair             x (um)             Planned      Placed       M6 tracks, straps    Share
                                                                  excluded
    ===============  =================  ===========  ===========  ===================  =========
-   tables 0 and 1   32.724-66.164      about 180    213          1,113                19%
-   tables 2 and 3   177.052-210.492    about 440    586          1,113                53%
+   tables 0 and 1   32.724-66.164      about 180    214          1,113                19%
+   tables 2 and 3   177.052-210.492    about 440    485          1,113                44%
    ===============  =================  ===========  ===========  ===================  =========
 
-The pair of tables 2 and 3 carries about a third more nets than planned.
-The placement left 101 of link 3's 160 flit registers west of the pair and
-most of the ingress and lookup registers east of it, beside the ingress
-pins, so 216 of the crossing nets are link 3's own. Both pairs are within
-M6's capacity. Whether they route is decided by the place-stage global
-route and then detailed routing (Marietta-EFE design review, row G2).
+Left free, global placement put half of link 3's replay read registers and
+the drivers of its table's address in link 2's column, and part of link
+0's logic east of tables 0 and 1, so that both read paths crossed their
+tables and 586 nets crossed tables 2 and 3 (run r05a). The logic of links
+0 and 3 is therefore held to the outer columns during global placement
+alone. Their registers are found by name, each gate joins the group of
+the nearest registers, and the regions are removed before repair and the
+clock tree. Links 1 and 2 are not held, because they touch the shared
+column, and the global placer closes a region to every cell outside its
+group. Both pairs are within M6's capacity, and the placed block routes
+globally with zero overflow.
 
 3.4 Pins
 --------
