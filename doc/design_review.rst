@@ -271,8 +271,9 @@ All twelve runs of the top-level testbench pass on the RTL at commit
 5f01534, and both Murphi models run clean (Marietta-EFE link protocol
 models, section 3). The placed ``efe_tx`` and top at that commit cover R8.
 R9, R10 and R13 stay open until the clock tree, routing and flat timing
-are built. G1 and G2 are owed: G2 waits for the place-stage global route
-and the detailed route of ``efe_tx`` on the nine columns, and G1 for flat
-timing. R20 stays a condition of use, tested only for a quiet, drained
+are built. G2 is covered by run r05c: the nine-column ``efe_tx`` routed
+globally with zero overflow at placement and after its tree, and in
+detail with zero violations, with the pin plan per column in the
+specification. G1 is owed until flat timing runs on a routed top. R20 stays a condition of use, tested only for a quiet, drained
 link. The figures behind R9 and R10 rest on abstract macro models and are
 estimates.

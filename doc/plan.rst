@@ -499,9 +499,11 @@ r04). Table 12 splits the insertion limit.
    total                                               595 ps           595 ps
    ==================================================  ===============  ===============
 
-The figures of ``efe_tx`` come from its tree on the earlier arrangement
-of its tables, and its tree on the nine columns has no recorded figures
-yet. Each
+On the nine columns (run r05c) ``efe_tx`` publishes 257.8 ps at SS from
+its extracted final database, and its sign-off run reads 38.2 ps of skew,
+so the top may spend about 270 ps to its clock pin. The column of
+Table 12 keeps the r04 figures as the bound until the top is built on
+the routed views. Each
 top budget is taken again from the latest sink that the partition
 publishes with its final database, and a partition whose latest sink
 comes out later takes the difference from its top budget.

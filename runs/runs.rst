@@ -27,6 +27,9 @@ run did not reach the stage that gives the figure.
    r04  2fb7687  efe_lane      final    +208.5    0        +8.3 (FF)      0         0      1,581
    r04  -        efe_tx        groute   +55.7     0        +2.5 (FF)      537       -      -
    r04  -        marietta_efe  groute   +63.2     0        +2.9 (FF)      0         -      -
+   r05a 009ff78  efe_tx        droute   -6.8      -15.6    +1.4 (FF)      0         2      -
+   r05c a705337  efe_tx        final    -24.2     -24.8    -4.2 (FF)      0         0      5,750
+   r05  -        marietta_efe  droute   +10.1     0        +1.7 (FF)      0         2      -
    ===  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -39,3 +42,9 @@ Records:
   ``efe_tx`` and the top were run on uncommitted, changing floorplans, so
   they name no commit; the top was placed on the placed partitions' views,
   and its figures are estimates.
+* r05: ``efe_tx`` in nine columns, held outer links, routed with zero DRC
+  and its whole sign-off run (``r05-nine-columns.rst``,
+  ``r05-tx-place-congestion.png``, ``r05-tx-routed.png``). r05a was
+  stopped in detailed routing. The top row was run on the placed views of
+  ``efe_tx`` with uncommitted top scripts (committed in d4cc2ba), and its
+  figures are global-route estimates.

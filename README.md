@@ -10,43 +10,45 @@ acknowledges it and replays it when acknowledgments stop. The design is a
 top level with four receive lanes (`efe_lane`) and one transmit partition
 (`efe_tx`), 22 SRAM macros in all.
 
-![Routed receive lane, SIGNOFF PASS (run r04)](runs/r04-lane-routed.png)
+![Routed transmit partition in nine columns (run r05c)](runs/r05-tx-routed.png)
 
-The design is **not signed off**. The floorplan was re-planned with every
-SRAM upright (Marietta-EFE specification, section 3). On it the receive
-lane is routed and gives `SIGNOFF PASS` with its figures recorded in
-`runs/signoff.csv` (run r04). The transmit partition is placed with its
-tables upright and has a clock tree, but its global route still overflows
-where link pins pass under the tables, so it has no routed database. The
-top is placed on the placed partitions' views and routes globally with no
-overflow on them, but it cannot be finished before a routed `efe_tx`
-exists. The RTL is not frozen yet. Every open item stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The receive lane gives `SIGNOFF PASS`
+(run r04, its figures in `runs/signoff.csv`). The transmit partition is
+laid out in nine columns (Marietta-EFE specification, section 3.3), routes
+with zero DRC, and its whole sign-off run passes every check but slack
+and slew: setup misses by 24.2 ps on 2 endpoints at SS, hold by 4.2 ps on
+6 endpoints at FF, and 11 pins exceed the slew limit by up to 6% (run
+r05c, recorded). The top is placed, has its clock tree and routes globally
+with zero overflow on the placed views of `efe_tx`, but it has no routed
+database with zero DRC and no run on routed views yet, so flat timing and
+the top's sign-off run are open. The RTL is not frozen. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The lane's figures come from run r04 (its whole sign-off run, flow at
-commit 2fb7687). The other figures come from run r04's partial runs of
-`efe_tx` and the top (no commit, see `runs/runs.rst`), runs r01 to r03 on
-the earlier floorplan, and the sign-off command's function checks,
-which CI runs at every landing. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty.
+The lane's figures come from its sign-off run r04 (commit 2fb7687), the
+transmit partition's from its sign-off run r05c (commit a705337), and the
+top's from run r05 on placed views (global-route estimates). Throughput
+and the loops come from the sign-off command's bench, which CI runs at
+every landing. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV and 35 ps setup uncertainty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | lane +208.5 ps setup at SS (sign-off); transmit +55.7 ps and top +63.2 ps placed | r04 |
+| Clock | 900 MHz (1.111 ns) | lane +208.5 ps; transmit -24.2 ps (2 endpoints); top +10.1 ps at global route, placed views | r04, r05c, r05 |
 | Egress throughput | at least 1.8 G events/s | 1.80018 G events/s | bench, `test=workload` |
 | Egress credit loop | within 9 cycles | 8 cycles | bench assertion |
 | Release to acknowledgment | within 8 cycles | 7 cycles | bench assertion |
-| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um), top placed only | r04 |
-| Partition utilization | 52% | lane 51.9% at scan, 57.8% after final; transmit 53.0% placed | r04 |
-| Channels between partitions | at most 12 um | 10.03 um | r04 top floorplan |
-| Clock insertion | at most 595 ps | lane 213.3 ps at SS; transmit 315.6 ps mean after its tree; flat not measured | r04 |
-| Clock skew | at most 100 ps flat | lane 25.4 ps; transmit 51.5 ps after its tree; top 86.2 ps on placed views | r04 |
-| Hold buffers | under 8% a partition, 10% flat | lane 2.60%; transmit 4.32% after its tree; top's own 7.60% on placed views | r04 |
-| SLVT cells | at most 25% | 0% | r04 |
-| Static IR drop | at most 3% per rail (0.75% a partition) | lane 0.664%; others not measured | r04, lane sign-off run |
-| Hold at the fast corner | met | lane +8.3 ps; others not measured | r04, lane sign-off run |
+| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um), top not yet routed | r05 |
+| Partition utilization | 52% | lane 51.9% at scan, 57.8% after final; transmit 54.4% placed, 57.0% after routing | r04, r05c |
+| Channels between partitions | at most 12 um | 10.03 um | r05 top floorplan |
+| Clock insertion | at most 595 ps | lane 190.6 ps, transmit 257.8 ps published at SS; flat not measured | r04, r05c |
+| Clock skew | at most 100 ps flat | lane 25.4 ps, transmit 38.2 ps; top 55.6 ps on placed views without the transmit tree | r04, r05c, r05 |
+| Hold buffers | under 8% a partition, 10% flat | lane 2.60%, transmit 4.27%; top's own 7.09% on placed views | r04, r05c, r05 |
+| SLVT cells | at most 25% | 0% | r04, r05c |
+| Static IR drop | at most 3% per rail (0.75% a partition) | lane 0.664%, transmit 0.727%; top not measured | r04, r05c |
+| Hold at the fast corner | met | lane +8.3 ps; transmit -4.2 ps (6 endpoints) | r04, r05c |
+| Slew | at most 0.32 ns | lane met; transmit 11 pins up to 0.3395 ns | r04, r05c |
 
 ## Size
 
@@ -80,16 +82,13 @@ Closed at this milestone:
 Open, in the order of the next work (each miss is listed in
 `signoff/pending`):
 
-- The lane's run record (`signoff run --record`), pin access to the
-  outstanding tables' read pins in R90 so that the transmit partition
-  routes, and the top's routing, whose global route overflows over the
-  transmit partition (run r03).
-- Flat timing across both levels, with insertion and skew per partition.
-- The scan shift simulation, the IR split between levels and the other
-  scripts of the project's own for the targets that the sign-off command
-  does not measure.
-- Coverage is already in CI; RTL freeze and the frozen pin order follow the
-  first routed run.
+- The transmit partition's last setup, hold and slew misses, by an ECO
+  stage on the routed database. A first ECO script stopped on an OpenROAD
+  crash in its first resize (run r05).
+- The top on the routed `efe_tx` views: tree, detailed route with zero
+  DRC, final database and its whole sign-off run.
+- Flat timing across both levels and the IR split, on the routed top.
+- RTL freeze with the south-edge pin order and the outline.
 
 ## Building and testing
 
@@ -102,7 +101,10 @@ coverage and mutants at the top; lock, design and bench for each
 partition), places all three levels, runs the early sign-off check on each
 placed database, holds the placed lane to its floorplan and scan targets
 (and shows that check rejecting a lane with a pin on the wrong edge), and
-runs the four-state reset check in Icarus.
+runs the four-state reset check in Icarus. It also runs the scan shift
+simulation of the placed lane and shows the floorplan and scan checks
+rejecting a moved pin, a turned table, a link pin behind its table and
+swapped scan inputs.
 
 Other targets:
 
@@ -114,6 +116,7 @@ Other targets:
 | `make LEVEL=LEVEL placed-views` | a partition's views from its placed database, which CI's top placement reads |
 | `make place-marietta_efe` | the top through placement on the partitions' views |
 | `make check-LEVEL` | the constraint, supply and floorplan checks on a placed level |
+| `make LEVEL=LEVEL judge` | a global route of the placed level and its congestion picture |
 | `make early-LEVEL` | `signoff run --early` on a placed level |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not in CI) |
 
