@@ -59,7 +59,7 @@ set targets {
     lane_channel 10.0
     lane_grid    0.048
     pin_grid     0.432
-    ack_slack    0.096
+    ack_slack    0.5
   }
   marietta_efe {
     aspect      {1.6 2.4}
@@ -771,6 +771,9 @@ if {$level eq "efe_tx"} {
     lassign [dict get $columns link$link] column_west column_east
     set forced [expr {max(0.0, $column_west - $under_west) - max(0.0, $under_east - $column_east)}]
     set jog    [expr {($west + $east - $under_west - $under_east) / 2}]
+    # The pins keep off the M5 supply straps, whose pair with its gap and a
+    # track at each side takes about 0.4 um, so a group may stand that far
+    # from an even spread over the lane's own.
     if {abs($jog - $forced) > [dict get $target ack_slack]} {
       fail [format "link %d's acknowledgment pins at x = %.3f to %.3f um jog %.3f um from lane %d's, where its column forces %.3f um" \
         $link $west $east $jog $link $forced]
