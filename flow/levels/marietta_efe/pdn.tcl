@@ -14,9 +14,37 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps over the partitions
-# A VDD and a VSS strap every 10.8 um take about a tenth of M7's tracks,
-# which leaves the transmit buses their straight drop across the lanes.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 10.8 -offset 2.0
+# The drop analysis of sign-off feeds a hardened partition's whole current
+# into each of its supply pins at the partition's centre, and the centre of
+# efe_tx is its shared column, its densest region. Run r06b had its M7
+# straps at a 10.8 um pitch that fell where they would: its VDD drop was
+# 3.06% at efe_tx's centre, 4.3 um along an M6 pin from the nearest VDD
+# strap, against 0.59% at lane 1, whose centre had a strap 0.13 um away.
+# So a VSS and a VDD strap stand 1.28 um apart, centre to centre, over the
+# centre of every partition: the lanes' pairs repeat every seventh of the
+# lane pitch (11.184 um, about the old 10.8), and efe_tx, whose centre falls
+# between two of them, gets a pair of its own. The straps take about a
+# tenth of M7's tracks, which leaves the transmit buses their straight drop
+# across the lanes. The positions come from the placed partitions.
+set block [ord::get_db_block]
+proc centre_x {block name} {
+  set box [[$block findInst $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+}
+set m7_width   0.544
+set m7_spacing 0.736
+set m7_half    [expr {($m7_width + $m7_spacing) / 2.0}]
+set lane_pitch [expr {[centre_x $block u_lane1] - [centre_x $block u_lane0]}]
+set m7_pitch   [expr {$lane_pitch / 7.0}]
+set core_x     [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+# The first strap of a set is VSS, centred at the offset.
+set m7_offset  [expr {fmod([centre_x $block u_lane0] - $m7_half - $core_x, $m7_pitch)}]
+set m7_offset  [expr {$m7_offset < 0 ? $m7_offset + $m7_pitch : $m7_offset}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch [format %.3f $m7_pitch] -offset [format %.3f $m7_offset]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch [format %.3f $m7_pitch] -number_of_straps 1 \
+  -offset [format %.3f [expr {[centre_x $block u_tx] - $m7_half - $core_x}]]
 
 # Mesh
 # The lanes draw about 7.5 W/mm2 over their own outline at the workload
