@@ -7,11 +7,12 @@ CI_OUT  := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-function-top ci-function-lane ci-function-tx
 .PHONY: ci-layout ci-lane ci-tx ci-top ci-fourstate ci-floorplan-fault ci-top-floorplan-fault
-.PHONY: ci-tx-floorplan-fault
+.PHONY: ci-tx-floorplan-fault ci-bumps
 
 # Function checks and the placed levels run side by side.
 ci:
 	$(MAKE) -j 3 ci-function ci-layout ci-fourstate
+	$(MAKE) ci-bumps
 
 # ===========================================================================
 # Function
@@ -29,6 +30,14 @@ ci-function-lane: ci-function-top
 
 ci-function-tx: ci-function-lane
 	$(SIGNOFF) run signoff/efe_tx.toml --only lock,design,bench --out $(CI_OUT)/ci_efe_tx
+
+# The top's bump sources must be those that their script writes, and one
+# point moved by 20 nm must fail the comparison.
+ci-bumps:
+	python3 scripts/bump_sources.py --check signoff/marietta_efe.toml
+	mkdir -p $(BUILD)/fault
+	sed 's/\["M9", 19.9, 16.58\]/["M9", 19.9, 16.6]/' signoff/marietta_efe.toml > $(BUILD)/fault/bumps.toml
+	! python3 scripts/bump_sources.py --check $(BUILD)/fault/bumps.toml
 
 # No control output may be unknown after reset in a four-state simulation,
 # and the same bench must fail on a design that is never reset.

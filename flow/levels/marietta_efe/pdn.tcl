@@ -20,12 +20,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # straps at a 10.8 um pitch that fell where they would: its VDD drop was
 # 3.06% at efe_tx's centre, 4.3 um along an M6 pin from the nearest VDD
 # strap, against 0.59% at lane 1, whose centre had a strap 0.13 um away.
-# So a VSS and a VDD strap stand 1.28 um apart, centre to centre, over the
-# centre of every partition: the lanes' pairs repeat every seventh of the
-# lane pitch (11.184 um, about the old 10.8), and efe_tx, whose centre falls
-# between two of them, gets a pair of its own. The straps take about a
-# tenth of M7's tracks, which leaves the transmit buses their straight drop
-# across the lanes. The positions come from the placed partitions.
+# So a VSS and a VDD strap stand side by side over the centre of every
+# partition: the lanes' pairs repeat every seventh of the lane pitch
+# (11.184 um, about the old 10.8), and efe_tx, whose centre falls between
+# two of them, gets a pair of its own, 1.6 um wide, since it carries
+# 88 mA (a probe of the drop with the bump sources on this stage read
+# 1.99% on VDD with 0.544 um straps and 1.61% with 1.6 um). The straps take
+# about a tenth of M7's tracks, which leaves the transmit buses their
+# straight drop across the lanes. The positions come from the placed
+# partitions.
 set block [ord::get_db_block]
 proc centre_x {block name} {
   set box [[$block findInst $name] getBBox]
@@ -42,9 +45,11 @@ set m7_offset  [expr {fmod([centre_x $block u_lane0] - $m7_half - $core_x, $m7_p
 set m7_offset  [expr {$m7_offset < 0 ? $m7_offset + $m7_pitch : $m7_offset}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch [format %.3f $m7_pitch] -offset [format %.3f $m7_offset]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+set tx_width 1.6
+set tx_half  [expr {($tx_width + $m7_spacing) / 2.0}]
+add_pdn_stripe -grid core -layer M7 -width $tx_width -spacing $m7_spacing \
   -pitch [format %.3f $m7_pitch] -number_of_straps 1 \
-  -offset [format %.3f [expr {[centre_x $block u_tx] - $m7_half - $core_x}]]
+  -offset [format %.3f [expr {[centre_x $block u_tx] - $tx_half - $core_x}]]
 
 # Mesh
 # The lanes draw about 7.5 W/mm2 over their own outline at the workload
