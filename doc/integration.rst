@@ -201,8 +201,10 @@ upright SRAM meet the M5 straps above it. Table 6 gives the top's grid.
    =====  ==========  ==========  =====================================================
    M9     1.6 um      5.4 um      mesh and supply pins, ``VDD`` and ``VSS`` alternating
    M8     1.6 um      5.4 um      mesh, ``VDD`` and ``VSS`` alternating
-   M7     0.544 um    10.8 um     straps across the die, picking up the partitions' M6
-                                  supply pins
+   M7     0.544 um    11.184 um   straps across the die in ``VSS`` and ``VDD`` pairs, one
+                                  pair over the centre of each lane, picking up the
+                                  partitions' M6 supply pins
+   M7     1.6 um      one pair    ``VSS`` and ``VDD`` over the centre of ``efe_tx``
    M6     0.288 um    5.4 um      straps of the top's own rows
    M5     0.12 um     5.4 um      straps of the top's own rows
    M1-M2  0.018 um    0.54 um     rails under every row
@@ -214,8 +216,9 @@ it on M8 and M9. The mesh takes about 30% of both layers for each rail.
 3.2 Bumps and IR drop
 ---------------------
 
-The sign-off sources are ``VDD`` and ``VSS`` bumps at a pitch of 50 um or
-less per rail, each modeled as the strap points under its pad. The
+The sign-off sources are ``VDD`` and ``VSS`` bumps on a 25 um checkerboard,
+so each rail's bumps stand 50 um apart, 49 a rail. Each is modeled as two
+points on every M9 strap of its rail under its 16 um pad. The
 analysis takes the bumps as ideal sources, so any drop ahead of them is
 outside the figures here. Static IR drop is limited to 3% per rail,
 shared as table 7 shows.

@@ -601,6 +601,21 @@ draws about 11.4 mW, 18 mA at 0.63 V, and the top's 14.2 mV share allows
 about 0.78 ohm of effective mesh resistance from a bump to the farthest
 point of its cell.
 
+The bumps stand on a 25 um checkerboard, ``VDD`` and ``VSS`` alternating,
+so each rail's bumps are 50 um apart along rows and columns: 14 columns
+and 7 rows centred on the die, 49 bumps a rail. Each pad is 16 um square
+and feeds its rail's M9 straps under it at two points a strap, 4 um above
+and below the pad's centre. The sign-off configuration lists these points.
+
+The drop analysis feeds a hardened partition's whole current into each of
+its supply pins at the partition's centre, so the top's M7 straps pick up
+the partitions there. A ``VSS`` and a ``VDD`` strap stand side by side over
+the centre of every partition. The lanes' pairs repeat at a seventh of the
+lane pitch, 11.184 um, across the die, and ``efe_tx``, whose centre falls
+between two of them, has a pair of its own, 1.6 um wide, for its 88 mA.
+With M7 straps at a plain 10.8 um pitch, run r06b read 3.06% on ``VDD`` at
+the centre of ``efe_tx``, 4.3 um along an M6 pin from the nearest strap.
+
 6 Timing budgets
 ================
 
