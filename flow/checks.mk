@@ -226,8 +226,9 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 	grep -qx PASS $(FLAT_DIR)/$*.log
 
 # A missing SPEF stops the run. Two picofarads before one lane register
-# must fail flat setup and nothing else, and a lane net left out of the
-# extraction must fail the annotation.
+# must fail flat setup and nothing else, a lane net left out of the
+# extraction must fail the annotation, and a lane clock gate tied low must
+# leave registers unclocked in shift, where the gates' SE pins are freed.
 FAULT_FLAT := $(BUILD)/fault/flat_timing
 
 flat-timing-fault: flat-netlists
@@ -252,6 +253,14 @@ flat-timing-fault: flat-netlists
 	  echo "flat timing passed lanes with a net left out of the extraction"; exit 1; \
 	fi
 	grep -x "FAIL: 4 loaded nets have no parasitics" $(FAULT_FLAT)/unannotated_lane_net.log
+
+	$(TCLSH) tests/cases/cut_lane_gate_clock.tcl $(FLAT_DIR)/final/efe_lane.v $(FAULT_FLAT)/efe_lane.v
+	if FLAT_INPUTS="$(subst $(FLAT_DIR)/final/efe_lane.v,$(FAULT_FLAT)/efe_lane.v,$(FLAT_INPUTS))" \
+	     $(call FLAT_RUN,$(FAULT_FLAT)/cut_lane_gate_clock,shift-slow); then \
+	  echo "flat timing passed a lane clock gate with its clock input tied low"; exit 1; \
+	fi
+	grep "^FAIL: [0-9]* register or macro clock pins have no clock arrival" $(FAULT_FLAT)/cut_lane_gate_clock.log
+	! grep "^FAIL" $(FAULT_FLAT)/cut_lane_gate_clock.log | grep -v "clock pins have no clock arrival"
 
 # ===========================================================================
 # IR drop split

@@ -101,6 +101,19 @@ dict for {instance master} $partitions {
 }
 
 set ::clock_tree_built 1
+
+# Shift holds scan_en at 1, and OpenSTA then drops the clock gates' only
+# rising CLK to GCLK arc, so every register behind a gate would go
+# unclocked. The gates' SE pins are set don't-care before the constraints
+# are read, so that the clock passes as in silicon while every scan flop
+# still reads scan_en at 1, and the port budgets count from every register.
+# Warning 1521 would name each of these pins, so it is suppressed.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  suppress_msg 1521
+}
+
 read_sdc constraints/$top.sdc
 set_propagated_clock [all_clocks]
 
@@ -323,6 +336,7 @@ set late [dict create]
 set midway [dict create]
 set macro_late [dict create]
 set unclocked 0
+set clocked_registers 0
 sta::worst_slack_cmd max
 foreach pin [sta::all_registers -clock_pins] {
   if {[[[$pin instance] cell] name] in $macro_masters} {
@@ -337,6 +351,7 @@ foreach pin [sta::all_registers -clock_pins] {
     incr unclocked
     continue
   }
+  incr clocked_registers
   set name [region [get_full_name $pin]]
   dict lappend late $name [lindex $times 1]
   dict lappend midway $name [mean $times]
@@ -360,6 +375,10 @@ foreach master $macro_masters {
     }
   }
 }
+
+lappend lines [format "%-44s %6d" "register clock pins with an arrival" $clocked_registers]
+lappend lines [format "%-44s %6d" "register or macro clock pins without one" $unclocked] ""
+dict set figures clocked_register_pins $clocked_registers
 
 lappend lines [format "%-44s %6s %9s %9s %9s %9s" "late clock arrival" sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
 set all {}
