@@ -73,8 +73,36 @@ if {$unannotated} {
 # The tree is built, so the budgets take a reference pin at the mean
 # clock arrival, which write_sdc keeps.
 set ::clock_tree_built 1
+
+# Shift holds scan_en at 1, and OpenSTA then drops the clock gates' only
+# rising CLK to GCLK arc. The gates' SE pins are set don't-care first, so
+# that the registers behind them are clocked and the budgets take the
+# reference pin that sign-off takes. Those lines are left out of the file.
+set gate_pins {}
+if {$mode eq "shift"} {
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gates]} {
+    set gate_pins [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    set_logic_dc $gate_pins
+    suppress_msg 1521
+  }
+}
+
 read_sdc constraints/$level.sdc
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC)
+
+if {[llength $gate_pins]} {
+  set file [open $::env(HANDOFF_SDC)]
+  set lines [split [read $file] \n]
+  close $file
+  set kept [lsearch -all -inline -not -regexp $lines {^set_logic_dc }]
+  if {[llength $lines] - [llength $kept] == 0} {
+    fail "the written constraints have no set_logic_dc line to leave out"
+  }
+  set file [open $::env(HANDOFF_SDC) w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+}
 
 # ===========================================================================
 # Slack and clocked registers
@@ -83,9 +111,6 @@ write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC)
 puts [format "FIGURE setup_ps %.2f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts [format "FIGURE hold_ps %.2f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# OpenSTA passes no clock edge through a clock gate whose enable or test
-# enable is held at 1, so in shift mode the registers behind the gates get
-# no clock here.
 set registers 0
 set unclocked 0
 foreach pin [sta::all_registers -clock_pins] {
