@@ -277,6 +277,10 @@ $(OUT)/final.gds: $(OUT)/final.odb $(FLOW_DIR)/scripts/gds.py
 	$(KLAYOUT) -zz -rd design=$(LEVEL) -rd def_file=$(OUT)/final.def -rd out_file=$@ \
 	  -r $(FLOW_DIR)/scripts/gds.py > $(OUT)/logs/8_gds.log 2>&1
 
+# A partition's view holds every input to this slew (ps), since its arcs
+# are scalar (flow/scripts/views.tcl).
+export VIEW_INPUT_SLEW := 100
+
 # The partition's views, one corner per session, go to the folder that the
 # top reads. Their rules are named by the views' reports, since top.mk
 # names the view files in its rules for views of the placed partition.

@@ -71,21 +71,10 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# At the top the mean is that of the top's own registers; flat timing,
-# which reads this file across both levels, takes the mean of every
-# register, which lay 58.5 ps later in run r06b (scan_in[0] read +25.4 ps
-# at the top's sign-off and -33.1 ps flat). The flow's mode adds
-# PORT_INPUT_EXTRA ps to every input's budget, so that the top's repair
-# meets its inputs against either mean. The sign-off modes never add it.
-set input_extra 0
-if {$mode eq "flow" && [info exists ::env(PORT_INPUT_EXTRA)]} {
-  set input_extra $::env(PORT_INPUT_EXTRA)
-}
-
 # links
 set link_inputs  [get_ports {link*_rx_valid link*_rx_flit[*] link*_tx_credit}]
 set link_outputs [get_ports {link*_rx_credit link*_tx_valid link*_tx_flit[*]}]
-set_input_delay  {*}$outside -max [expr {400 + $input_extra}] $link_inputs
+set_input_delay  {*}$outside -max 400 $link_inputs
 set_input_delay  {*}$outside -min 0   $link_inputs
 set_output_delay {*}$outside -max 400 $link_outputs
 set_output_delay {*}$outside -min 0   $link_outputs
@@ -93,7 +82,7 @@ set_output_delay {*}$outside -min 0   $link_outputs
 # scheduler ingress and egress
 set sched_inputs  [get_ports {sched*_in_valid sched*_in_data[*] sched*_out_credit}]
 set sched_outputs [get_ports {sched*_in_ready sched*_out_valid sched*_out_data[*]}]
-set_input_delay  {*}$outside -max [expr {500 + $input_extra}] $sched_inputs
+set_input_delay  {*}$outside -max 500 $sched_inputs
 set_input_delay  {*}$outside -min 0   $sched_inputs
 set_output_delay {*}$outside -max 500 $sched_outputs
 set_output_delay {*}$outside -min 0   $sched_outputs
@@ -101,7 +90,7 @@ set_output_delay {*}$outside -min 0   $sched_outputs
 # reset and scan
 set control_inputs  [get_ports {rst_n scan_en scan_in[*]}]
 set control_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max [expr {550 + $input_extra}] $control_inputs
+set_input_delay  {*}$outside -max 550 $control_inputs
 set_input_delay  {*}$outside -min 0   $control_inputs
 set_output_delay {*}$outside -max 550 $control_outputs
 set_output_delay {*}$outside -min 0   $control_outputs

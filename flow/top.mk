@@ -87,12 +87,6 @@ HOLD_BUFFER_CELL               := HB4xp67_ASAP7_75t_R
 # paths between two flops of an ingress station on different strip
 # branches, whose tap buffer drives a longer wire than the estimate.
 export ROUTE_HOLD_MARGIN       := 12
-
-# Every stage of the top times its inputs 60 ps tighter than the budget,
-# the gap between the top's own registers' mean arrival and the mean of
-# every register that flat timing reads (58.5 ps in run r06b), so that the
-# top meets its input budgets in flat timing too (constraints/marietta_efe.sdc).
-export PORT_INPUT_EXTRA        := 60
 export ECO_TOP                 := 1
 
 # The top's ECO buffers the transmit buses whose register reads a slew

@@ -48,6 +48,36 @@ if {$corner eq "slow"} {
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
+# Input slew limit
+# The view's setup and hold arcs are scalar, taken at the slew that the
+# input's driving cell gives, so a slow slew at the top reads optimistic.
+# In run r06b lane 0's scan input arrived at 200 ps and flat timing read
+# its path 58 ps worse than the top's sign-off did, and one lane input
+# arrived at 710 ps. Every input but the clock carries a max_transition of
+# VIEW_INPUT_SLEW ps, which the top's repair and sign-off then hold.
+set file [open $views/${level}_$corner.lib]
+set lines [split [read $file] \n]
+close $file
+set limited {}
+set inputs 0
+foreach line $lines {
+  lappend limited $line
+  if {[regexp {^(\s*)direction : input;$} $line -> indent] && [info exists pin] && $pin ne "clk"} {
+    lappend limited "${indent}max_transition : $::env(VIEW_INPUT_SLEW);"
+    incr inputs
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  unset -nocomplain pin
+}
+if {!$inputs} {
+  error "no input pin found in $views/${level}_$corner.lib"
+}
+set file [open $views/${level}_$corner.lib w]
+puts -nonewline $file [join $limited \n]
+close $file
+
 set file [open $views/${level}_$corner.rpt w]
 puts $file "level        $level"
 puts $file "corner       $corner"
