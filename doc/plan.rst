@@ -988,6 +988,14 @@ flat timing are not in these results.
 The Makefile builds the hand-off views listed in table 27 from the routed
 databases.
 
+A partition's timing model gives scalar setup and hold arcs at its inputs,
+taken at the sharp slew of the input's driving cell, so a slower slew at
+the top makes the first cell inside slower than the model says. Each input
+but the clock therefore carries a ``max_transition`` of 100 ps, which the
+top's repair and sign-off hold. In run r06b, before the limit, lane 0's
+scan input arrived at 200 ps and flat timing read its path 58 ps worse
+than the top's sign-off.
+
 .. table:: Table 27. Hand-off views
 
    =====================  ======================================  =====================================================
@@ -996,7 +1004,8 @@ databases.
    GDS                    ``marietta_efe``                        merged layout with the partitions and macros
    LEF                    ``efe_lane``, ``efe_tx``,               abstracts with pins, blockages and supply pins
                           ``marietta_efe``
-   Liberty                ``efe_lane``, ``efe_tx``                timing models with the published clock latency
+   Liberty                ``efe_lane``, ``efe_tx``                timing models with the published clock latency,
+                                                                  each input held to a 100 ps transition
    netlist                ``marietta_efe``                        flat netlist of both levels
    SPEF                   all three                               extracted parasitics
    SDC                    all three, ``func`` and ``shift``       constraints with the port budgets of section 7
