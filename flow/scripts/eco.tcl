@@ -276,12 +276,13 @@ flush $log
 
 # The top's routing layers reach M8 for the global router's sake, where
 # the mesh takes every track, but no signal may end there: the top's ECO
-# round of run r06 left 3 transmit nets on M8, which sign-off failed.
-set layer_limit {}
+# round of run r06 left 3 transmit nets on M8, which sign-off failed. The
+# route stage holds the detailed router to M7 the same way.
 if {$eco_top} {
-  set layer_limit [list -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)
 }
-detailed_route {*}$layer_limit \
+detailed_route \
   -output_drc $reports/8_eco_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
