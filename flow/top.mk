@@ -90,11 +90,13 @@ export ROUTE_HOLD_MARGIN       := 12
 export ECO_TOP                 := 1
 
 # The top's ECO buffers the transmit buses whose register reads a slew
-# over BUS_SLEW_LIMIT ps, 20% under the 320 ps limit, and keeps 20% under
-# the limit elsewhere: the scan enable's pins in the spine came 6% over it
-# at FF on the extracted routes.
+# over BUS_SLEW_LIMIT ps, and keeps 20% under the limit elsewhere: the scan
+# enable's pins in the spine came 6% over it at FF on the extracted routes.
+# The round routes the top again, and a bus that read under 256 ps before
+# came out at 354 ps in run r06b and at 320.08 ps in run r07, 38% and 25%
+# slower, so the buses are buffered from 200 ps, the 320 ps limit over 1.6.
 export BUS_BUFFER_CELL         := BUFx4_ASAP7_75t_L
-export BUS_SLEW_LIMIT          := 256
+export BUS_SLEW_LIMIT          := 200
 export ECO_SLEW_MARGIN         := 20
 TOP_CLOCKS_TCL                 := $(FLOW_DIR)/top/clocks.tcl
 
