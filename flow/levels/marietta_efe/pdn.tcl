@@ -14,21 +14,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps over the partitions
-# The drop analysis of sign-off feeds a hardened partition's whole current
-# into each of its supply pins at the partition's centre, and the centre of
-# efe_tx is its shared column, its densest region. Run r06b had its M7
-# straps at a 10.8 um pitch that fell where they would: its VDD drop was
-# 3.06% at efe_tx's centre, 4.3 um along an M6 pin from the nearest VDD
-# strap, against 0.59% at lane 1, whose centre had a strap 0.13 um away.
-# So a VSS and a VDD strap stand side by side over the centre of every
-# partition: the lanes' pairs repeat every seventh of the lane pitch
-# (11.184 um, about the old 10.8), and efe_tx, whose centre falls between
-# two of them, gets a pair of its own, 1.6 um wide, since it carries
-# 88 mA (a probe of the drop with the bump sources on this stage read
-# 1.99% on VDD with 0.544 um straps and 1.61% with 1.6 um). The straps take
-# about a tenth of M7's tracks, which leaves the transmit buses their
-# straight drop across the lanes. The positions come from the placed
-# partitions.
+# Sign-off's drop analysis feeds a partition's whole current into its
+# supply pins at the partition's centre. With straps at a plain 10.8 um
+# pitch, run r06b dropped 3.06% on VDD there, 4.3 um along an M6 pin from
+# the nearest strap. So a VSS and a VDD strap stand over the centre of
+# every lane, at a seventh of the lane pitch, and efe_tx, whose centre
+# falls between two pairs, has two pairs of its own for its 88 mA. Wider
+# straps there break M7's 0.64 um width limit (M7.W.2, run r07).
 set block [ord::get_db_block]
 proc centre_x {block name} {
   set box [[$block findInst $name] getBBox]
@@ -45,11 +37,10 @@ set m7_offset  [expr {fmod([centre_x $block u_lane0] - $m7_half - $core_x, $m7_p
 set m7_offset  [expr {$m7_offset < 0 ? $m7_offset + $m7_pitch : $m7_offset}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch [format %.3f $m7_pitch] -offset [format %.3f $m7_offset]
-set tx_width 1.6
-set tx_half  [expr {($tx_width + $m7_spacing) / 2.0}]
-add_pdn_stripe -grid core -layer M7 -width $tx_width -spacing $m7_spacing \
-  -pitch [format %.3f $m7_pitch] -number_of_straps 1 \
-  -offset [format %.3f [expr {[centre_x $block u_tx] - $tx_half - $core_x}]]
+set tx_pitch [expr {2 * ($m7_width + $m7_spacing)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch [format %.3f $tx_pitch] -number_of_straps 2 \
+  -offset [format %.3f [expr {[centre_x $block u_tx] - 3 * $m7_half - $core_x}]]
 
 # Mesh
 # The lanes draw about 7.5 W/mm2 over their own outline at the workload
