@@ -68,10 +68,9 @@ the top-level testbench.
    |       | wider (84 um) than the lane pitch.                 |           | routing (DRT-0073, run r03), and every SRAM now    | the revision's rows F1 to F13            |
    |       |                                                    |           | stands upright.                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | R9    | With 712 macro inputs at 50 ps hold and about five | serious   | Macro clock pins hang on the tree of their driving | sign-off hold-buffer share per           |
-   |       | buffers each, the hold buffers came to about 10.7% |           | registers about 40 ps early, and hold buffers per  | partition. The placed floorplans exist,  |
-   |       | of the ``efe_tx`` cell area against 8%.            |           | macro input are budgeted in the area.              | and the check waits for the clock tree   |
-   |       |                                                    |           |                                                    | and routing, which are not built yet.    |
+   | R9    | With 712 macro inputs at 50 ps hold and about five | serious   | Macro clock pins hang on the tree of their driving | hold-buffer share per partition after    |
+   |       | buffers each, the hold buffers came to about 10.7% |           | registers about 40 ps early, and hold buffers per  | the final stage (make checks): lane      |
+   |       | of the ``efe_tx`` cell area against 8%.            |           | macro input are budgeted in the area.              | 2.58%, efe_tx 4.68%, flat 4.50% (r06)    |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R10   | An IR split of 1.0% per partition and 2.0% top     | serious   | 0.75% per partition and 2.25% top. Bumps at 50 um  | sign-off static IR at both levels. The   |
    |       | left the top too little. At 2.5 W/mm2 with bump    |           | or less per rail, each modeled as the strap points | placed floorplans exist, and the check   |
@@ -258,8 +257,8 @@ specification. Table 3 gives the findings.
    | G2    | The link columns were to be sized by area at the   | serious   | Each link column is sized by its pins, 31.104 um   | efe_tx place-stage global route with no  |
    |       | target density, about 19 um each, but each carries |           | for 454 pins at 14.6 pins/um, and the replay       | overflow and the pin plan per column of  |
    |       | 454 to 470 pins on its south edge (transmit 162,   |           | counters leave from the shared column. The shared  | the specification (table 10), then       |
-   |       | lane acknowledgment 146, peer acknowledgment 146,  |           | column takes the rest of the 52% core, 46.52 um.   | detailed routing with no DRC violation.  |
-   |       | replay counter 16). On M5 less its straps they     |           | If it does not route, the block widens to about    | Owed.                                    |
+   |       | lane acknowledgment 146, peer acknowledgment 146,  |           | column takes the rest of the 52% core, 46.52 um.   | detailed routing with no DRC violation   |
+   |       | replay counter 16). On M5 less its straps they     |           | If it does not route, the block widens to about    | (r05c, r06)                              |
    |       | need 24 um at one pin per usable track and 31 um   |           | 252 um and its utilization is listed               |                                          |
    |       | at the lane's routed pin density, so they do not   |           | (specification, tables 8 and 10).                  |                                          |
    |       | fit in 19 um. A 200 um block would also move the   |           |                                                    |                                          |

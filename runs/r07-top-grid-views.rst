@@ -143,3 +143,49 @@ since a bus under 256 ps came out 38% slower in run r06b and 25% slower
 here. A round with that threshold on this run's routed database, in a
 scratch folder, buffered 350 buses and ended with no miss on its
 extraction; it was not signed off, since the grid under it changed.
+
+6 Run r08
+=========
+
+The top was rebuilt from its floorplan at commit 70eb909 (eight threads).
+Its ECO round read, on its extracted routes::
+
+    before       hold wns -11.0 ps (margin 5 ps); 107 pins over the slew limit
+    bus buffers  347 transmit buses buffered in the spine
+    port buffers 3 output ports buffered
+    after        no miss
+
+Sign-off with ``--record``: 28 checks passed, among them slack (setup
++17.9 ps at SS, hold +5.6 ps at FF), IR, routing, DRC and LVS. The one
+failure was electrical's pending row, which had nothing under it any more,
+so the verdict was **SIGNOFF FAIL** on that row alone. The row was removed
+afterwards; sign-off was not run again, so the top has no ``SIGNOFF
+PASS`` yet.
+
+``make checks`` on the final databases of every level (the check targets
+run one by one, then ``make checks-summary``) passed every check::
+
+    scan-sim-efe_lane      pass
+    scan-sim-efe_tx        pass
+    scan-sim-marietta_efe  pass
+    shares-efe_lane        pass
+    shares-efe_tx          pass
+    shares-marietta_efe    pass
+    flat-timing            pass
+    ir-split               pass
+
+.. table:: Table 2. Figures of run r08
+
+   ====================================  =========================
+   Figure                                Value
+   ====================================  =========================
+   flat setup, func, SS                  +4.5 ps (lane 0's context)
+   flat hold, FF                         +4.6 ps
+   flat insertion, latest sink           505.9 ps SS, 318.2 ps FF
+   flat skew                             86.5 ps SS, 68.4 ps FF
+   static IR, top                        1.687% VDD, 1.437% VSS
+   IR split, worst                       2.407%
+   hold buffers, flat                    4.58%
+   hold buffers, top's own cells         9.61%
+   power at the workload                 220.75 mW
+   ====================================  =========================

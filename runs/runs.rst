@@ -34,6 +34,8 @@ run did not reach the stage that gives the figure.
    r06  bf98e41  efe_tx        eco      +36.1     0        +4.2 (FF)      0         0      5,686
    r06a 2299244  marietta_efe  final    +25.4     0        -1.9 (FF)      0         0      2,289
    r06b 3b8f71e  marietta_efe  eco      +25.2     0        +1.4 (FF)      0         0      2,317
+   r07  44d5dca  marietta_efe  eco      +27.5     0        +6.9 (FF)      0         2      2,398
+   r08  70eb909  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
    ===  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -58,3 +60,9 @@ Records:
   (``r06-eco-closure.rst``, ``r06-top-routed.png``). The partitions signed
   off. r06a is the top's first sign-off run, before its ECO round. Slack
   in these rows is sign-off's, on the extracted routes.
+* r07 and r08: the top rebuilt with M7 strap pairs over the partitions'
+  centres, bump sources at sign-off, a 100 ps input slew limit in the
+  partitions' views and the ECO held to M7 (``r07-top-grid-views.rst``,
+  ``r08-top-routed.png``). r07 failed DRC on 1.6 um M7 straps (2 markers)
+  and one bus at 0.3201 ns; r08 passed every check of sign-off but the
+  stale pending row of its slew miss.

@@ -10,31 +10,31 @@ acknowledges it and replays it when acknowledgments stop. The design is a
 top level with four receive lanes (`efe_lane`) and one transmit partition
 (`efe_tx`), 22 SRAM macros in all.
 
-![Routed top with its five partitions (run r06)](runs/r06-top-routed.png)
+![Routed top with its five partitions (run r08)](runs/r08-top-routed.png)
 
-Release 1.0 is not made: the design is **not signed off** as a whole.
-Both partitions give `SIGNOFF PASS`: the receive lane and the transmit
-partition, each rebuilt from the committed files, routed with zero DRC and
-run through every check in both modes (run r06, recorded). The top is
-routed on the partitions' final views with zero router violations, and
-its whole sign-off run (run r06b, after its ECO round) passes slack at
-every corner but fails three checks: 1 pin over the slew limit, 3 nets
-left on M8 by the ECO round's detailed route, and a static VDD drop of
-3.06% over `efe_tx` against 2.25%. Flat timing misses by 33.1 ps on one
-scan-input path in lane 0's context and cannot clock the gated registers
-in shift mode. The RTL is frozen at commit 94360df with the outline and
-the south-edge pin order (Marietta-EFE specification, section 3.4). Every
-open item stands in `signoff/pending` with its figure and cause.
+Release 1.0 is not made, and the design is **not signed off** as a whole.
+Both partitions give `SIGNOFF PASS` (run r06, recorded). The top, rebuilt
+in run r08 with M7 strap pairs over the partitions' centres, bump sources
+at sign-off and a 100 ps input slew limit in the partitions' views, passed
+28 checks of its sign-off run, slack, IR, routing, DRC and LVS among them;
+the run's verdict was SIGNOFF FAIL only because a pending row of an earlier
+slew miss had nothing left under it. The row is removed, and sign-off was
+not run again, so the top has no `SIGNOFF PASS` yet. The project's own
+checks pass on the final databases of every level: scan shift, shares,
+flat timing (setup +4.5 ps, hold +4.6 ps) and the IR split (2.407% at
+worst). `make signoff` has not been run as one command from a clean
+checkout. The RTL is frozen at commit 94360df with the outline and the
+south-edge pin order (Marietta-EFE specification, section 3.4).
+`signoff/pending` is empty.
 
 ## Targets and results
 
 The partitions' figures come from their sign-off runs in run r06 (the
 lane built with the stage scripts of commit 67e610c, the transmit
 partition with those of commit bf98e41, both recorded in
-`runs/signoff.csv`), the top's from its sign-off run r06b (the top after
-its ECO round, run with the ECO script of commit 3b8f71e less its M7
-limit), and flat timing from the project's own
-script on the same databases (`runs/r06-eco-closure.rst`). Throughput and
+`runs/signoff.csv`), the top's from its sign-off run r08 (built at commit
+70eb909, recorded), and flat timing from the project's own script on the
+same databases (`runs/r07-top-grid-views.rst`). Throughput and
 the loops come from the sign-off command's bench, which CI runs at every
 landing. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
 the fast corner (FF) for hold, with 5% OCV, 35 ps setup and 10 ps hold
@@ -42,20 +42,20 @@ uncertainty, on extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup: lane +205.0 ps, transmit +36.1 ps, top +25.2 ps; flat -33.1 ps on 1 endpoint | r06, r06b, flat |
+| Clock | 900 MHz (1.111 ns) | setup: lane +205.0 ps, transmit +36.1 ps, top +17.9 ps; flat +4.5 ps | r06, r08, flat |
 | Egress throughput | at least 1.8 G events/s | 1.80018 G events/s | bench, `test=workload` |
 | Egress credit loop | within 9 cycles | 8 cycles | bench assertion |
 | Release to acknowledgment | within 8 cycles | 7 cycles | bench assertion |
 | Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r06b |
 | Partition utilization | 52% | lane 51.9% at scan, 57.8% routed; transmit 54.4% placed, 57.2% routed | r06, shares |
 | Channels between partitions | at most 12 um | 10.03 um | r06b floorplan |
-| Clock insertion | at most 595 ps | flat 487.8 ps at SS (latest sink); published lane 190.7 ps, transmit 257.8 ps | flat, r06 |
-| Clock skew | at most 100 ps flat | flat 80.5 ps at SS, 60.3 ps at FF; lane 25.4 ps, transmit 42.1 ps | flat, r06 |
-| Hold buffers | under 8% a partition, 10% flat | lane 2.60%, transmit 4.69%, top's own 9.31%; flat 4.50% | r06, r06b |
-| SLVT cells | at most 25% | 0% | r06, r06b |
-| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.727%; top 3.06% (VDD, over `efe_tx`) | r06, r06b |
-| Hold at the fast corner | met | lane +7.8 ps, transmit +4.2 ps, top +1.4 ps; flat +1.4 ps | r06, r06b, flat |
-| Slew | at most 0.32 ns | lane and transmit met; top 1 pin at 0.3544 ns | r06, r06b |
+| Clock insertion | at most 595 ps | flat 505.9 ps at SS (latest sink); published lane 190.7 ps, transmit 257.8 ps | flat r08, r06 |
+| Clock skew | at most 100 ps flat | flat 86.5 ps at SS, 68.4 ps at FF; lane 25.4 ps, transmit 42.1 ps | flat r08, r06 |
+| Hold buffers | under 8% a partition, 10% flat | lane 2.60%, transmit 4.69%, top's own 9.61%; flat 4.58% | r06, r08 |
+| SLVT cells | at most 25% | 0% | r06, r08 |
+| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.727%; top 1.687% VDD from bumps; split 2.407% | r06, r08 |
+| Hold at the fast corner | met | lane +7.8 ps, transmit +4.2 ps, top +5.6 ps; flat +4.6 ps | r06, r08, flat |
+| Slew | at most 0.32 ns | met at every level | r06, r08 |
 
 ## Size
 
@@ -89,18 +89,17 @@ Closed:
 - The top routed with zero router violations on the partitions' final
   views, with slack met at every corner in its own sign-off run.
 
-Open, in the order of the next work (each miss is listed in
-`signoff/pending`):
+Open, in the order of the next work:
 
-- The top's ECO round again with the detailed router held to M7 (the
-  script is changed, not yet run), which also routes the one bus over the
-  slew limit anew.
-- The top's supply grid over `efe_tx`: 3.06% of VDD drop against 2.25%.
-- Flat timing: the scan-input path of lane 0 (-33.1 ps) and the gated
-  registers in shift mode, which the flat script cannot clock in OpenSTA.
-- The hand-off views (`make handoff`), the integration notes brought to
-  the routed design, the clean-up of the stage code that the partition and
-  top scripts share, and release 1.0.
+- One sign-off run of the top with the pending list empty, to give it
+  `SIGNOFF PASS` (run r08 failed only on the stale row).
+- `make signoff` as one command from a clean checkout; the levels were
+  built stage by stage in one build folder, the partitions in run r06 and
+  the top in run r08.
+- `make handoff` in full: the partitions' views were written and compared
+  with sign-off (shift too), the top's and the flat views were not run.
+- The clean-up of the stage code that the partition and top scripts share,
+  and release 1.0.
 
 ## Building and testing
 
@@ -126,6 +125,7 @@ Other targets:
 | `make LEVEL=LEVEL eco` | the ECO stage on a level's routed database: repair on its own extraction and route again, or pass it on |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each level and the project's checks (hours) |
 | `make checks` | the project's own checks on final databases: scan shift, shares, flat timing, IR split |
+| `make handoff` | the hand-off views from the final databases and their sign-off runs, into `build/handoff/` |
 | `make LEVEL=LEVEL placed-views` | a partition's views from its placed database, which CI's top placement reads |
 | `make place-marietta_efe` | the top through placement on the partitions' views |
 | `make check-LEVEL` | the constraint, supply and floorplan checks on a placed level |
