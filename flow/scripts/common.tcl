@@ -1,5 +1,5 @@
 # ===========================================================================
-# common.tcl : libraries, constraints and stage reports
+# common.tcl : libraries, constraints, shared stage steps and reports
 # ===========================================================================
 
 set level   $::env(LEVEL)
@@ -338,6 +338,30 @@ proc ports_reached {iterm direction {depth 6}} {
     set front $next
   }
   return $found
+}
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+# Ties, repair and legalization after global placement. Each constant
+# gets a tie cell of its own beside its load.
+proc repair_placement {} {
+  set tie_library [get_name [get_property [get_lib_cells [lindex $::env(TIEHI_CELL) 0]] library]]
+  repair_tie_fanout -separation 0.5 $tie_library/[join $::env(TIEHI_CELL) /]
+  repair_tie_fanout -separation 0.5 $tie_library/[join $::env(TIELO_CELL) /]
+
+  estimate_parasitics -placement
+  repair_design
+
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
 }
 
 # ===========================================================================

@@ -115,30 +115,11 @@ stitch_chains
 # driver at each pin.
 buffer_ports -inputs -outputs
 
-# Each constant gets a tie cell of its own beside its load.
-set tie_library [get_name [get_property [get_lib_cells [lindex $::env(TIEHI_CELL) 0]] library]]
-repair_tie_fanout -separation 0.5 $tie_library/[join $::env(TIEHI_CELL) /]
-repair_tie_fanout -separation 0.5 $tie_library/[join $::env(TIELO_CELL) /]
-
 # ===========================================================================
-# Repair
+# Ties, repair and detailed placement
 # ===========================================================================
 
-estimate_parasitics -placement
-repair_design
-
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-
-# ===========================================================================
-# Detailed placement
-# ===========================================================================
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+repair_placement
 
 estimate_parasitics -placement
 report_stage 5_place

@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
 }
 
 # ===========================================================================
-# Ports and ties
+# Input ports
 # ===========================================================================
 # Every input port gets its own buffer, so that the pin sees one small
 # load. Outputs are left to repair: of the 6,943 buffers counted on the
@@ -199,27 +199,10 @@ foreach inst [$block getInsts] {
 # without them read setup 41 ps better with no change in slew or hold.
 buffer_ports -inputs
 
-set tie_library [get_name [get_property [get_lib_cells [lindex $::env(TIEHI_CELL) 0]] library]]
-repair_tie_fanout -separation 0.5 $tie_library/[join $::env(TIEHI_CELL) /]
-repair_tie_fanout -separation 0.5 $tie_library/[join $::env(TIELO_CELL) /]
-
 # ===========================================================================
-# Repair
+# Ties, repair and detailed placement
 # ===========================================================================
-estimate_parasitics -placement
-repair_design
-
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-
-# ===========================================================================
-# Detailed placement
-# ===========================================================================
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+repair_placement
 
 estimate_parasitics -placement
 report_stage 5_place
