@@ -364,6 +364,87 @@ proc repair_placement {} {
   global_connect
 }
 
+# Setup repair at SETUP_MARGIN. SLVT is freed only when setup still fails
+# without it.
+proc repair_setup {} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  if {!$::env(ALLOW_SLVT) && [sta::worst_slack_cmd max] < 0} {
+    puts "setup still fails, SLVT freed for repair"
+    unset_dont_use $::env(SLVT_CELLS)
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  }
+}
+
+# Hold buffers may take HOLD_BUFFER_AREA percent of a level's own cell
+# area over all stages. The repair caps the buffers it adds as a
+# percentage of the instances, so the area still free is turned into a
+# count of HOLD_BUFFER_CELL, and the corner reports give the area used.
+proc hold_buffer_percent {} {
+  set cell_area 0.0
+  set hold_area 0.0
+  set instances 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr instances
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + [master_area $master]}]
+    }
+  }
+  set free [expr {max(0.0, $::env(HOLD_BUFFER_AREA) / 100.0 * $cell_area - $hold_area)}]
+  set buffer [master_area [[ord::get_db] findMaster $::env(HOLD_BUFFER_CELL)]]
+  return [expr {min(100.0, 100.0 * $free / $buffer / $instances)}]
+}
+
+# Hold repair of a partition, with the macros' own margin. The platform
+# bars the HB delay cells with the other xp cells, but they give the most
+# delay for their area, so hold repair alone may use them.
+proc repair_hold_timing {margin args} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  macro_hold_margin set
+  repair_timing -hold -hold_margin $margin {*}$args
+  macro_hold_margin unset
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
+
+# Hold repair of the top within what is left of its share, with the HB
+# delay cells and the transmit buses freed for it alone. A repair that
+# reaches the share stops with RSZ-0060. The flow goes on, and the hold
+# misses that are left stand in the corner report.
+proc repair_top_hold {margin {channel stdout}} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  keep_transmit_buses 0
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent [hold_buffer_percent]} message]} {
+    puts $channel "hold repair stopped at the hold buffer share: $message"
+  }
+  keep_transmit_buses 1
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
+
+# A level may repair on the global routes with margins of its own,
+# ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN in ps, where its extracted
+# routes read worse than the global ones; else the tree's margins hold.
+proc route_margin {kind} {
+  set name [string toupper ROUTE_${kind}_MARGIN]
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $::env([string toupper ${kind}_MARGIN])
+}
+
+# The cells repaired on the global routes are legalized and their nets
+# routed again.
+proc reroute_repairs {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/7_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+
 # ===========================================================================
 # Reports
 # ===========================================================================

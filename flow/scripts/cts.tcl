@@ -478,37 +478,8 @@ report_clock_tree 6_cts_pre_repair
 # Repair
 # ===========================================================================
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-
-# SLVT is freed only when setup still fails without it.
-if {!$::env(ALLOW_SLVT) && [sta::worst_slack_cmd max] < 0} {
-  puts "setup still fails, SLVT freed for repair"
-  unset_dont_use $::env(SLVT_CELLS)
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-}
-
-# Hold buffers must stay under HOLD_BUFFER_AREA percent of the cell area.
-# The repair caps buffers as a share of the instances, so the area share
-# is turned into a count of the smallest hold buffer, and the reports give
-# the area that was used. The platform bars the HB delay cells with the
-# other xp cells, but they give the most delay for their area, so hold
-# repair alone may use them.
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-set cell_area 0.0
-set instances 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
-  }
-  incr instances
-}
-set hold_buffer [master_area [[ord::get_db] findMaster $::env(HOLD_BUFFER_CELL)]]
-set hold_percent [expr {min(100.0, 100.0 * $::env(HOLD_BUFFER_AREA) / 100.0 * $cell_area / $hold_buffer / $instances)}]
-macro_hold_margin set
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $hold_percent
-macro_hold_margin unset
-set_dont_use $::env(HOLD_DELAY_CELLS)
+repair_setup
+repair_hold_timing $::env(HOLD_MARGIN) -max_buffer_percent [hold_buffer_percent]
 
 # ===========================================================================
 # Detailed placement

@@ -205,19 +205,11 @@ if {$eco_top} {
 }
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $::env(HOLD_DELAY_CELLS)
 if {$eco_top} {
-  keep_transmit_buses 0
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent]} message]} {
-    puts $log "hold repair stopped at the hold buffer share: $message"
-  }
-  keep_transmit_buses 1
+  repair_top_hold $hold_margin $log
 } else {
-  macro_hold_margin set
-  repair_timing -hold -hold_margin $hold_margin
-  macro_hold_margin unset
+  repair_hold_timing $hold_margin
 }
-set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # Only the new and resized cells move: every other cell is locked while
 # they are legalized.

@@ -22,31 +22,6 @@ report_corners 7_route_global
 # Repair on global routes
 # ===========================================================================
 
-# A level may repair on the global routes with margins of its own,
-# ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN in ps, where its extracted
-# routes read worse than the global ones; else the tree's margins hold.
-proc route_margin {kind} {
-  set name [string toupper ROUTE_${kind}_MARGIN]
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $::env([string toupper ${kind}_MARGIN])
-}
-
-# The HB delay cells serve hold repair alone, as after the tree. The
-# repaired cells are legalized and their nets routed again.
-proc repair_hold {} {
-  unset_dont_use $::env(HOLD_DELAY_CELLS)
-  macro_hold_margin set
-  repair_timing -hold -hold_margin [route_margin hold]
-  macro_hold_margin unset
-  set_dont_use $::env(HOLD_DELAY_CELLS)
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::reports/7_route_congestion_repair.rpt
-  estimate_parasitics -global_routing
-}
-
 # A level may keep a margin under the slew limits in SLEW_MARGIN percent,
 # because the detailed routes come out longer than the global ones.
 set slew_margin 0
@@ -55,12 +30,14 @@ if {[info exists ::env(SLEW_MARGIN)]} {
 }
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin [route_margin setup] -repair_tns 100
-repair_hold
+repair_hold_timing [route_margin hold]
+reroute_repairs
 
 # Legalization and the new routes move hold by a few ps, so hold is
 # repaired once more where it slipped below zero.
 if {[sta::worst_slack_cmd min] < 0} {
-  repair_hold
+  repair_hold_timing [route_margin hold]
+  reroute_repairs
 }
 report_stage 7_route
 report_corners 7_route_repair

@@ -410,34 +410,6 @@ proc report_balance {stage} {
 }
 
 # ===========================================================================
-# Hold buffer share
-# ===========================================================================
-
-# Hold buffers may take HOLD_BUFFER_AREA percent of the top's own cell area
-# over all stages. The repair caps the buffers it adds as a percentage of
-# the instances, so the area still free is turned into a count of the hold
-# buffer that the repair picks.
-proc hold_buffer_percent {} {
-  set cell_area 0.0
-  set hold_area 0.0
-  set instances 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    incr instances
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} {
-      continue
-    }
-    set cell_area [expr {$cell_area + [master_area $master]}]
-    if {[string match hold* [$inst getName]]} {
-      set hold_area [expr {$hold_area + [master_area $master]}]
-    }
-  }
-  set free [expr {max(0.0, $::env(HOLD_BUFFER_AREA) / 100.0 * $cell_area - $hold_area)}]
-  set buffer [master_area [[ord::get_db] findMaster $::env(HOLD_BUFFER_CELL)]]
-  return [expr {100.0 * $free / $buffer / $instances}]
-}
-
-# ===========================================================================
 # Reports
 # ===========================================================================
 

@@ -225,26 +225,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_top_clock 6_cts_pre_repair
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-
-# SLVT is freed only when setup still fails without it.
-if {!$::env(ALLOW_SLVT) && [sta::worst_slack_cmd max] < 0} {
-  puts "setup still fails, SLVT freed for repair"
-  unset_dont_use $::env(SLVT_CELLS)
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-}
-
-# The HB delay cells and the transmit buses are freed for hold repair
-# alone. A repair that reaches the share stops with RSZ-0060. The flow
-# goes on, and the hold misses that are left stand in the corner report.
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-keep_transmit_buses 0
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent [hold_buffer_percent]} message]} {
-  puts "hold repair stopped at the hold buffer share: $message"
-}
-keep_transmit_buses 1
-set_dont_use $::env(HOLD_DELAY_CELLS)
+repair_setup
+repair_top_hold $::env(HOLD_MARGIN)
 
 # ===========================================================================
 # Detailed placement

@@ -87,27 +87,9 @@ report_top_clock 7_route_global
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
-# The HB delay cells and the transmit buses serve hold repair alone, within
-# what is left of the share, as after the tree. A repair that reaches the
-# share stops with RSZ-0060. The flow goes on, and the hold misses that are
-# left stand in the corner report.
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-keep_transmit_buses 0
-set hold_margin $::env(HOLD_MARGIN)
-if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
-  set hold_margin $::env(ROUTE_HOLD_MARGIN)
-}
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent]} message]} {
-  puts "hold repair stopped at the hold buffer share: $message"
-}
-keep_transmit_buses 1
-set_dont_use $::env(HOLD_DELAY_CELLS)
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
-
-estimate_parasitics -global_routing
+# Hold is repaired within what is left of the share, as after the tree.
+repair_top_hold [route_margin hold]
+reroute_repairs
 report_corners 7_route_repair
 report_top_clock 7_route_repair
 
