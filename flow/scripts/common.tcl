@@ -446,6 +446,19 @@ proc reroute_repairs {} {
 }
 
 # ===========================================================================
+# Routing and extraction
+# ===========================================================================
+
+# Detailed route and antenna check
+proc route_details {stage} {
+  detailed_route \
+    -output_drc $::reports/${stage}_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  check_antennas -report_file $::reports/${stage}_antennas.rpt
+}
+
+# ===========================================================================
 # Reports
 # ===========================================================================
 

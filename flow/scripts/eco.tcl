@@ -274,11 +274,7 @@ if {$eco_top} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M4-$::env(MAX_ROUTING_LAYER)
 }
-detailed_route \
-  -output_drc $reports/8_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-check_antennas -report_file $reports/8_eco_antennas.rpt
+route_details 8_eco
 
 # Written before the extraction below, which drops the router's patches.
 write_db $out/8_eco.odb

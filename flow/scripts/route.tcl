@@ -56,12 +56,7 @@ global_connect
 # Detailed route
 # ===========================================================================
 
-detailed_route \
-  -output_drc $reports/7_route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-check_antennas -report_file $reports/7_route_antennas.rpt
+route_details 7_route
 
 # ===========================================================================
 # Reports

@@ -106,12 +106,7 @@ global_connect
 # Detailed route
 # ===========================================================================
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-detailed_route \
-  -output_drc $reports/7_route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-check_antennas -report_file $reports/7_route_antennas.rpt
+route_details 7_route
 report_wire_length -detailed_route -summary -file $reports/7_route_wires.rpt
 
 # ===========================================================================
