@@ -458,6 +458,34 @@ proc route_details {stage} {
   check_antennas -report_file $::reports/${stage}_antennas.rpt
 }
 
+# The kit has one extraction corner, which serves both timing corners.
+proc extract_routes {spef} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Each timing corner reads the parasitics on its own, or the fast corner
+# keeps the slow corner's wire delays.
+proc read_corner_spef {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The router's checker, the layout deck and sign-off read the final
+# database, DEF and netlist, so they are written before the extraction,
+# which drops the router's patches from the wires.
+proc write_final_design {} {
+  write_db $::out/final.odb
+  write_def $::out/final.def
+  write_verilog $::out/final.v
+  extract_routes $::out/final.spef
+}
+
 # ===========================================================================
 # Reports
 # ===========================================================================

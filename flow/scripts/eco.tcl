@@ -26,19 +26,6 @@ if {$eco_top} {
 # Extraction
 # ===========================================================================
 
-# The kit has one extraction corner, which serves both timing corners.
-proc extract_routes {spef} {
-  if {![info exists ::extraction_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::extraction_corner X
-  }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Misses on the extracted routes at the margins that the stage repairs to,
 # one line a class.
 proc eco_misses {setup_margin hold_margin slew_margin} {
@@ -140,6 +127,7 @@ proc top_port_buffers {log} {
 
 set extracted $out/8_eco_extracted.spef
 extract_routes $extracted
+read_corner_spef $extracted
 
 # The extracted parasitics stand for every net that the repair leaves
 # alone, and the resizer estimates the nets that it changes from their
@@ -284,6 +272,7 @@ write_db $out/8_eco.odb
 # ===========================================================================
 
 extract_routes $extracted
+read_corner_spef $extracted
 set misses [eco_misses 0 0 0]
 puts $log "after        [expr {[llength $misses] ? [join $misses {; }] : {no miss}}]"
 close $log

@@ -9,24 +9,11 @@ load_built_design $out/$::env(ROUTED_STAGE).odb
 untime_unbuilt_partitions
 global_connect
 
-# The layout deck and sign-off read these, so they are written before any
-# extraction.
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
 # ===========================================================================
-# Parasitics
+# Database, netlist and parasitics
 # ===========================================================================
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/final.spef
-
-# The kit has one set of extraction rules, so both corners read the same
-# file. Each corner reads it on its own, or the fast corner keeps the slow
-# corner's wire delays.
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
+write_final_design
+read_corner_spef $out/final.spef
 
 # The constraints are read again on the extracted wires, so that the port
 # budgets count from the register nearest the mean arrival, as in
@@ -35,8 +22,7 @@ read_spef -corner fast $out/final.spef
 read_sdc $::env(SDC_FILE)
 untime_unbuilt_partitions
 set_propagated_clock [all_clocks]
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
+read_corner_spef $out/final.spef
 
 # ===========================================================================
 # Reports
