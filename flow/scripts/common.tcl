@@ -109,6 +109,40 @@ proc compare_first {a b} {
   return [compare_names [lindex $a 0] [lindex $b 0]]
 }
 
+# The SI pin that a net reaches, past the buffers and inverters that
+# placement repair may have put on the way, which are collected in the
+# variable named by passed. A scan port at a corner of the block reaches a
+# far chain through a few repeaters, so the search goes twelve cells deep.
+proc scan_input {net {passed ""}} {
+  if {$passed ne ""} {
+    upvar $passed buffers
+  }
+  set front [list $net]
+  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
 proc core_box {} {
   return [[ord::get_db_block] getCoreArea]
 }

@@ -223,38 +223,6 @@ proc tree_order {net} {
   return $flops
 }
 
-# The SI pin that a net reaches, past the buffers and inverters that
-# placement repair may have put on the way, which are collected in
-# passed. A scan port at a corner of the block reaches a far chain through
-# a few repeaters, so the search goes twelve cells deep.
-proc scan_input {net passed} {
-  upvar $passed buffers
-  set front [list $net]
-  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return $iterm
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          lappend buffers $inst
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return ""
-}
-
 # The input pin, on the last flop's QN net, of the path to scan_out
 proc scan_tail {port} {
   set net [$port getNet]

@@ -94,38 +94,12 @@ close $file
 # The top balances its chains against these {scan_in bit, flops} pairs. A
 # chain is followed from SI to QN, past any buffer or inverter that repair
 # put between two flops or on the way from a scan port at a corner.
-proc next_scan_input {net} {
-  set front [list $net]
-  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return $iterm
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return ""
-}
-
 if {$corner eq "slow"} {
   set lengths {}
   foreach scan_in [port_bits scan_in] {
     set flops 0
     set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
-    while {[set input [next_scan_input $net]] ne ""} {
+    while {[set input [scan_input $net]] ne ""} {
       incr flops
       set net [[[$input getInst] findITerm QN] getNet]
     }
