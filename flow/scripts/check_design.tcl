@@ -116,8 +116,7 @@ if {$unconstrained} {
 }
 
 # Timing of the mode at SS, with OCV, uncertainty and placement parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+read_wire_rc
 estimate_parasitics -placement
 set file [open $reports/timing_$mode.rpt w]
 puts $file "level      $level"

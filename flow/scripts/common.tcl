@@ -21,16 +21,19 @@ proc read_libraries {} {
 proc read_constraints {} {
   set ::sdc_mode flow
   read_sdc $::env(SDC_FILE)
-
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  # The platform estimates clock wires at 51 ohm/um, while the tree is
-  # routed on M4 and M5 at about 20 ohm/um, so clock nets take M5's figures.
-  set_wire_rc -clock -layer M5
+  read_wire_rc
 
   set_dont_use $::env(DONT_USE_CELLS)
   if {!$::env(ALLOW_SLVT)} {
     set_dont_use $::env(SLVT_CELLS)
   }
+}
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is
+# routed on M4 and M5 at about 20 ohm/um, so clock nets take M5's figures.
+proc read_wire_rc {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
 
 proc load_design {db} {

@@ -11,8 +11,7 @@ read_libraries
 # The constraints take the mode from SIGNOFF_MODE, as in sign-off.
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+read_wire_rc
 estimate_parasitics -placement
 
 set file [open $reports/${stage}_$mode.rpt w]
