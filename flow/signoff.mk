@@ -5,7 +5,16 @@
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_LEVELS := $(PARTITIONS) $(TOP)
 
-.PHONY: signoff signoff-build signoff-runs $(addprefix signoff-,$(SIGNOFF_LEVELS))
+# Thread count of each level's build and sign-off run, pinned because the
+# placer and router repeat exactly only at a fixed count: these are the
+# counts that built the recorded databases (lane 6 in run r06, efe_tx 8 in
+# run r06, the top 8 in run r08). Lane and efe_tx side by side use 14 of
+# the machine's 15 cores.
+SIGNOFF_THREADS_efe_lane     := 6
+SIGNOFF_THREADS_efe_tx       := 8
+SIGNOFF_THREADS_marietta_efe := 8
+
+.PHONY: signoff signoff-build signoff-runs $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-final-,$(SIGNOFF_LEVELS))
 
 # The partitions are built side by side and the top after them, since it
 # reads their routed views. Every level's run and every project check goes
@@ -17,8 +26,11 @@ signoff:
 	  exit $$status
 
 signoff-build:
-	$(MAKE) -j 2 $(addprefix final-,$(PARTITIONS))
-	$(MAKE) final-$(TOP)
+	$(MAKE) -j 2 $(addprefix signoff-final-,$(PARTITIONS))
+	$(MAKE) signoff-final-$(TOP)
+
+$(addprefix signoff-final-,$(SIGNOFF_LEVELS)): signoff-final-%:
+	$(MAKE) LEVEL=$* THREADS=$(SIGNOFF_THREADS_$*) final
 
 # The partitions' runs first, because the IR split reads their reports.
 signoff-runs:
@@ -28,5 +40,5 @@ signoff-runs:
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	  status=$$?; tail -3 $(SIGNOFF_OUT)/$*.log; exit $$status
