@@ -22,13 +22,20 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# Cells come in as LEF abstracts. Their contents are cleared and the
-# layouts read over them, cell by cell, by name.
+# Cells come in as LEF abstracts. Their contents are cleared, they are
+# marked as ghost cells, and the layouts are read over them, cell by cell,
+# by name. A ghost cell takes the first layout of its name; a cell that
+# already has one keeps it, so the standard cells and vias that a
+# partition's own layout holds again are not added a second time (the
+# default merge added their shapes once for each file that held them).
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in os.environ["GDS_FILES"].split():
-    layout.read(path)
+    layout.read(path, gds_options)
 
 # Only the design's own tree is kept.
 merged = pya.Layout()
