@@ -70,12 +70,14 @@ the top-level testbench.
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R9    | With 712 macro inputs at 50 ps hold and about five | serious   | Macro clock pins hang on the tree of their driving | hold-buffer share per partition after    |
    |       | buffers each, the hold buffers came to about 10.7% |           | registers about 40 ps early, and hold buffers per  | the final stage (make checks): lane      |
-   |       | of the ``efe_tx`` cell area against 8%.            |           | macro input are budgeted in the area.              | 2.58%, efe_tx 4.68%, flat 4.50% (r06)    |
+   |       | of the ``efe_tx`` cell area against 8%.            |           | macro input are budgeted in the area.              | 2.58%, efe_tx 4.68% (r06), flat 4.58%    |
+   |       |                                                    |           |                                                    | (r08 top)                                |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | R10   | An IR split of 1.0% per partition and 2.0% top     | serious   | 0.75% per partition and 2.25% top. Bumps at 50 um  | sign-off static IR at both levels. The   |
-   |       | left the top too little. At 2.5 W/mm2 with bump    |           | or less per rail, each modeled as the strap points | placed floorplans exist, and the check   |
-   |       | sources, an estimate scaled from the kit put the   |           | under its pad.                                     | waits for the clock tree and routing,    |
-   |       | mesh alone near 2%.                                |           |                                                    | which are not built yet.                 |
+   | R10   | An IR split of 1.0% per partition and 2.0% top     | serious   | 0.75% per partition and 2.25% top. Bumps at 50 um  | sign-off static IR at both levels: lane  |
+   |       | left the top too little. At 2.5 W/mm2 with bump    |           | or less per rail, each modeled as the strap points | 0.664%, efe_tx 0.727% (r06); top 1.687%  |
+   |       | sources, an estimate scaled from the kit put the   |           | under its pad.                                     | VDD, 1.437% VSS from the bumps (r08); IR |
+   |       | mesh alone near 2%.                                |           |                                                    | split 2.407% at worst (make checks on    |
+   |       |                                                    |           |                                                    | the final databases of r06 and r08)      |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R11   | The replay timer fired when egress backpressure,   | minor     | An acknowledgment-only flit that flags the head    | ``test=stall``                           |
    |       | not loss, held the acknowledgment back, and        |           | restarts the timer, and a lane whose head is held  |                                          |
@@ -86,11 +88,11 @@ the top-level testbench.
    |       | so each data flit of that flow looked like an      |           | 16'hFFFF is rejected and counted.                  |                                          |
    |       | acknowledgment-only flit at the peer.              |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | R13   | Lane 0 is about 240 um further from the merge than | minor     | One set of lane budgets takes setup from the       | flat timing of the four lane contexts.   |
-   |       | lane 3, so the release sides of the lanes do not   |           | context of lane 0 and hold from that of lane 3.    | The placed floorplans exist, and the     |
-   |       | see the same surroundings.                         |           |                                                    | check waits for the clock tree, routing  |
-   |       |                                                    |           |                                                    | and flat timing, which are not built     |
-   |       |                                                    |           |                                                    | yet.                                     |
+   | R13   | Lane 0 is about 240 um further from the merge than | minor     | One set of lane budgets takes setup from the       | flat timing of the four lane contexts    |
+   |       | lane 3, so the release sides of the lanes do not   |           | context of lane 0 and hold from that of lane 3.    | (make checks, r06 and r08 databases):    |
+   |       | see the same surroundings.                         |           |                                                    | setup worst in lane 0's context, +4.5 ps |
+   |       |                                                    |           |                                                    | at SS; hold in the lane contexts +17.6   |
+   |       |                                                    |           |                                                    | ps at FF at worst; every context met     |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R14   | With ``credit_limit`` at 1 and no reverse traffic, | serious   | A replay always resends the first unacknowledged   | ``test=loss`` (``credit_limit`` = 1 on   |
    |       | the peer held flit 0 behind blocked egress and     |           | flit (A + 1), flagged or not, and the duplicate    | all four links), ``test=sack +sack=128`` |
@@ -171,8 +173,8 @@ Table 2 gives the findings.
    |       | about 620 ps with the late derate, over 595 ps.    |           | offset counts in the skew.                         |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F3    | The mesh was sized for 2.5 W/mm2 from the die      | serious   | Straps and mesh are sized region by region from    | static IR at both levels and the IR      |
-   |       | average, while a lane's regfiles alone put about   |           | each partition's power report with the workload's  | split (r05)                              |
-   |       | 2.4 W/mm2 over its core and a table column about   |           | activity (specification, section 5).               |                                          |
+   |       | average, while a lane's regfiles alone put about   |           | each partition's power report with the workload's  | split: lane 0.664%, efe_tx 0.727% (r06), |
+   |       | 2.4 W/mm2 over its core and a table column about   |           | activity (specification, section 5).               | top 1.687% (r08), split 2.407%           |
    |       | 3.6 W/mm2.                                         |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F4    | With efe_tx at the west end, link 3's transmit bus | serious   | Replaced by the transmit partition revision (table | top global route overflow and congestion |
@@ -200,8 +202,8 @@ Table 2 gives the findings.
    |       | regfiles take 69.4 of the lane's 70.2 um.          |           | middle column.                                     |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F9    | A 50 um bump cell over a lane channel holds two    | serious   | The mesh is sized for the worst bump cell, about   | static IR of the top with bump sources   |
-   |       | regfile columns, 8.9 mW of macros alone, 14.2 mA.  |           | 11.4 mW, which allows about 0.78 ohm               | (r05)                                    |
-   |       | At the 1.4 ohm allowed, that is 19.8 mV, over the  |           | (specification, section 5.3).                      |                                          |
+   |       | regfile columns, 8.9 mW of macros alone, 14.2 mA.  |           | 11.4 mW, which allows about 0.78 ohm               | at 50 um a rail: VDD 1.687%, VSS 1.437%  |
+   |       | At the 1.4 ohm allowed, that is 19.8 mV, over the  |           | (specification, section 5.3).                      | (r08)                                    |
    |       | top's 14.2 mV.                                     |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | F10   | The north corners were given as about 18,000 um2,  | minor     | Corrected to about 11,400 um2.                     | none, a document fix                     |
@@ -246,10 +248,10 @@ specification. Table 3 gives the findings.
    | No.   | Failing case                                       | Severity  | Fix or reason for none                             | Covered by                               |
    +=======+====================================================+===========+====================================================+==========================================+
    | G1    | Table 12 let the top spend up to 261 ps to the     | serious   | The top spends on its path to a partition's clock  | flat timing with insertion to the latest |
-   |       | efe_tx clock pin, against a tree of about 290 ps.  |           | pin at most 566.7 ps less that partition's latest  | sink per partition and per macro, at SS  |
-   |       | The 595 ps limit includes the 5% late derate, so   |           | measured sink, about 228 ps to efe_tx and about    | with derates. Owed.                      |
-   |       | the latest sink may take 566.7 ps nominal. The     |           | 360 ps to a lane (specification, table 12).        |                                          |
-   |       | tree of efe_tx put its latest sink at 338.8 ps at  |           |                                                    |                                          |
+   |       | efe_tx clock pin, against a tree of about 290 ps.  |           | pin at most 566.7 ps less that partition's latest  | sink per partition and per macro (make   |
+   |       | The 595 ps limit includes the 5% late derate, so   |           | measured sink, about 228 ps to efe_tx and about    | checks, r06 and r08 databases): latest   |
+   |       | the latest sink may take 566.7 ps nominal. The     |           | 360 ps to a lane (specification, table 12).        | sink 505.9 ps at SS, skew 86.5 ps at SS  |
+   |       | tree of efe_tx put its latest sink at 338.8 ps at  |           |                                                    | and 68.4 ps at FF                        |
    |       | SS (r04, place 7), which leaves 227.9 ps. With 261 |           |                                                    |                                          |
    |       | ps the latest sink came to 599.8 ps nominal and    |           |                                                    |                                          |
    |       | 629.8 ps derated.                                  |           |                                                    |                                          |
@@ -269,10 +271,12 @@ specification. Table 3 gives the findings.
 All twelve runs of the top-level testbench pass on the RTL at commit
 5f01534, and both Murphi models run clean (Marietta-EFE link protocol
 models, section 3). The placed ``efe_tx`` and top at that commit cover R8.
-R9, R10 and R13 stay open until the clock tree, routing and flat timing
-are built. G2 is covered by run r05c: the nine-column ``efe_tx`` routed
-globally with zero overflow at placement and after its tree, and in
-detail with zero violations, with the pin plan per column in the
-specification. G1 is owed until flat timing runs on a routed top. R20 stays a condition of use, tested only for a quiet, drained
-link. The figures behind R9 and R10 rest on abstract macro models and are
-estimates.
+R9, R10, R13, F3, F9 and G1 are covered by the routed partitions of run
+r06 and the routed top of run r08, through their sign-off runs and the
+project's own checks on their final databases (``make checks``). G2 is
+covered by run r05c: the nine-column ``efe_tx`` routed globally with zero
+overflow at placement and after its tree, and in detail with zero
+violations, with the pin plan per column in the specification. R20 stays
+a condition of use, tested only for a quiet, drained link. The figures
+behind R9 and R10 rest on abstract macro models with typical-only timing
+and power, and are estimates.
