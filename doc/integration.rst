@@ -44,7 +44,7 @@ partitions and none at the top level.
    ==========================  ====================================================
 
 The block uses every layer up to M9, so no chip-level net may cross it.
-The outline is that of the routed top (run r06b) and is frozen.
+The outline is that of the routed top (runs r06b to r08) and is frozen.
 
 1.2 South edge
 --------------
@@ -133,17 +133,18 @@ section 4). Table 4 gives the figures of the routed databases.
    ``efe_lane``, skew of its own sinks             25.4 ps SS                       run r06
    ``efe_tx``, published insertion                 257.8 ps SS, 154.9 ps FF         run r06, after its ECO stage
    ``efe_tx``, skew of its own flops               42.1 ps SS                       run r06, sign-off
-   top tree, ``clk`` to a lane clock pin           236.9 to 245.7 ps SS             run r06b, extracted routes
-   top tree, ``clk`` to ``efe_tx`` clock pin       172.7 ps SS                      run r06b, extracted routes
-   top's own flops, mean                           418.5 ps SS, 50.8 ps skew        run r06b, sign-off
-   flat, ``clk`` to the latest sink                487.8 ps SS, 310.4 ps FF         run r06b, flat timing
-   flat skew                                       80.5 ps SS, 60.3 ps FF           run r06b, flat timing
+   top tree, ``clk`` to a lane clock pin           224.8 to 239.9 ps SS             run r08, top's final stage,
+                                                                                    extracted routes
+   top tree, ``clk`` to ``efe_tx`` clock pin       190.8 ps SS                      run r08, extracted routes
+   top's own flops, mean                           414.5 ps SS, 50.7 ps spread      run r08, top's final stage
+   flat, ``clk`` to the latest sink                505.9 ps SS, 318.2 ps FF         run r08, flat timing
+   flat skew                                       86.5 ps SS, 68.4 ps FF           run r08, flat timing
    ==============================================  ===============================  ===================================
 
 The port budgets of section 2.2 count from the mean clock arrival at the
 port registers, not from the ``clk`` pin. The chip's clock tree must
-therefore allow for the block's own insertion, about 375 to 488 ps at SS
-on the routed databases (run r06b), when it times the paths to the link
+therefore allow for the block's own insertion, about 393 to 468 ps at SS
+on the routed databases (run r08, top's final stage), when it times the paths to the link
 controller and the scheduler.
 
 2.2 Port budgets
@@ -230,16 +231,16 @@ shared as table 7 shows.
    ================  =======  ========  ===========================
    each partition    0.75%    4.7 mV    ``efe_lane`` 0.664%,
                                         ``efe_tx`` 0.727% (r06)
-   top               2.25%    14.2 mV   3.06% VDD over ``efe_tx``,
-                                        2.18% VSS (r06b), not met
+   top               2.25%    14.2 mV   1.687% VDD, 1.437% VSS
+                                        (r08, from the bumps)
    total per rail    3%       18.9 mV
    ================  =======  ========  ===========================
 
 The mesh is sized for the worst bump cell, which draws about 11.4 mW
 (18 mA at 0.63 V) and allows about 0.78 ohm from its bump to the farthest
 point of the cell. A lane draws 36.4 mW at the sustained workload,
-the transmit partition 61.4 mW (run r06), and the whole block 220.4 mW
-(run r06b, sign-off's estimate with typical-only SRAM models).
+the transmit partition 61.4 mW (run r06), and the whole block 220.75 mW
+(run r08, sign-off's estimate with typical-only SRAM models).
 
 4 Reset and start-up
 ====================
@@ -397,12 +398,12 @@ estimate. Table 12 lists them.
                                                                                            on its macro paths
    lane power at the workload                    36.4 mW                         r06       typical-only SRAM models
    transmit partition power at the workload      61.4 mW                         r06       typical-only SRAM models
-   top power at the workload, with partitions    220.4 mW                        r06b      typical-only SRAM models
-   static IR drop: lane, transmit, top           0.664%, 0.727%, 3.06% (VDD)     r06, r06b typical-only SRAM models
+   top power at the workload, with partitions    220.75 mW                       r08       typical-only SRAM models
+   static IR drop: lane, transmit, top           0.664%, 0.727%, 1.687% (VDD)    r06, r08  typical-only SRAM models
    worst bump cell                               about 11.4 mW                             typical-only SRAM models
-   die area                                      71,350 um2                      r06b      routed top
-   top setup and hold slack, sign-off            +25.2 ps SS, +1.4 ps FF         r06b      partitions' timing views
-   flat clock insertion and skew                 table 4                         r06b      typical-only SRAM models
+   die area                                      71,350 um2                      r08       routed top
+   top setup and hold slack, sign-off            +17.9 ps SS, +5.6 ps FF         r08       partitions' timing views
+   flat clock insertion and skew                 table 4                         r08       typical-only SRAM models
    ============================================  ==============================  ========  ===========================
 
 Every figure here is from the routed databases of run r06. The top is not

@@ -515,9 +515,12 @@ r04). Table 12 splits the insertion limit.
 
 On the nine columns (run r05c) ``efe_tx`` publishes 257.8 ps at SS from
 its extracted final database, and its sign-off run reads 38.2 ps of skew,
-so the top may spend about 270 ps to its clock pin. The column of
-Table 12 keeps the r04 figures as the bound until the top is built on
-the routed views. Each
+so the top may spend about 270 ps to its clock pin. Table 12 keeps the
+r04 figures as the bound it was planned with. On the routed views (run
+r08, the top's final stage at SS) the top reaches a lane's clock pin at
+224.8 to 239.9 ps and that of ``efe_tx`` at 190.8 ps, inside both
+budgets, and flat timing puts the latest sink of both levels at 505.9 ps
+(``efe_tx``) against the 566.7 ps nominal bound. Each
 top budget is taken again from the latest sink that the partition
 publishes with its final database, and a partition whose latest sink
 comes out later takes the difference from its top budget.
