@@ -189,3 +189,45 @@ run one by one, then ``make checks-summary``) passed every check::
    hold buffers, top's own cells         9.61%
    power at the workload                 220.75 mW
    ====================================  =========================
+
+7 Run r08b: the top's layout merged once, and its sign-off run again
+=====================================================================
+
+The first whole ``make handoff`` on these databases stopped in its layout
+check (``scripts/handoff/check_gds.py``): every standard cell and via
+under both partitions held three times the shapes of the partition's own
+layout, for example::
+
+    FAIL: cell AND2x2_ASAP7_75t_L under efe_lane differs between
+          build/handoff/gds/marietta_efe.gds and build/handoff/gds/efe_lane.gds
+
+The layout merge (``flow/scripts/gds.py``) read the kit's layouts and
+then each partition's own, and KLayout's default merge adds a second
+file's shapes to a cell of the same name, so the top's copy of each cell
+got them once from the kit and once from each partition. The shapes lie
+on top of each other, which is why DRC and LVS of run r08 passed. The
+merge now reads the cleared cells as ghost cells and skips any later copy
+of a cell (commit 3492107). The top's GDS was written again from run
+r08's final DEF with that script: the standard cell ``AND2x2_ASAP7_75t_L``
+went from 240 to 80 shapes, the top cell kept its 208,791 shapes, and the
+layout check passed for both partitions (efe_lane 85 cells, 116,376
+shapes; efe_tx 117 cells, 469,672 shapes, each equal to its own layout).
+
+Sign-off of the top was then run again, whole, with the pending list
+empty and without ``--record`` (run r08b: run r08's databases and this
+GDS)::
+
+    SIGNOFF PASS marietta_efe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal run r08's: setup +17.906 ps, hold +5.623 ps, power
+220.75 mW, cell area 2,401.7 um2, 21,586 endpoints timed.
+
+``make handoff`` (two threads) then built every view from these
+databases and their sign-off runs, at commit e7592ee with this record
+not yet committed: the GDS of each level with the layout check passing
+for both partitions in the top, each level's netlist and the flat
+netlist (linked in OpenSTA), the SPEF of each level at SS, TT and FF, the
+SDC of each level in ``func`` and ``shift`` with its slack equal to the
+sign-off run's, each partition's LEF abstract, Liberty at three corners,
+port budgets and published latency, and the flat timing reports (func
+and shift, SS and FF, each PASS). Its manifest lists 56 files.

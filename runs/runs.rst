@@ -36,6 +36,7 @@ run did not reach the stage that gives the figure.
    r06b 3b8f71e  marietta_efe  eco      +25.2     0        +1.4 (FF)      0         0      2,317
    r07  44d5dca  marietta_efe  eco      +27.5     0        +6.9 (FF)      0         2      2,398
    r08  70eb909  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
+   r08b 3492107  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
    ===  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -66,3 +67,7 @@ Records:
   ``r08-top-routed.png``). r07 failed DRC on 1.6 um M7 straps (2 markers)
   and one bus at 0.3201 ns; r08 passed every check of sign-off but the
   stale pending row of its slew miss.
+* r08b: run r08's databases with the top's layout merged once (the
+  merge had added each cell's shapes once for each file that held it),
+  signed off whole:
+  ``SIGNOFF PASS`` (``r07-top-grid-views.rst``, section 7).

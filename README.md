@@ -12,20 +12,17 @@ top level with four receive lanes (`efe_lane`) and one transmit partition
 
 ![Routed top with its five partitions (run r08)](runs/r08-top-routed.png)
 
-Release 1.0 is not made, and the design is **not signed off** as a whole.
-Both partitions give `SIGNOFF PASS` (run r06, recorded). The top, rebuilt
-in run r08 with M7 strap pairs over the partitions' centres, bump sources
-at sign-off and a 100 ps input slew limit in the partitions' views, passed
-28 checks of its sign-off run, slack, IR, routing, DRC and LVS among them;
-the run's verdict was SIGNOFF FAIL only because a pending row of an earlier
-slew miss had nothing left under it. The row is removed, and sign-off was
-not run again, so the top has no `SIGNOFF PASS` yet. The project's own
-checks pass on the final databases of every level: scan shift, shares,
-flat timing (setup +4.5 ps, hold +4.6 ps) and the IR split (2.407% at
-worst). `make signoff` has not been run as one command from a clean
-checkout. The RTL is frozen at commit 94360df with the outline and the
-south-edge pin order (Marietta-EFE specification, section 3.4).
-`signoff/pending` is empty.
+Release 1.0 is not made. Every level gives `SIGNOFF PASS`: both
+partitions in run r06 (recorded) and the top in run r08b, which is run
+r08's routed databases with the top's layout merged again after the
+hand-off's layout check found each cell's shapes added once for each file
+that held it (`runs/r07-top-grid-views.rst`, section 7). The project's
+own checks pass on the final databases of every level: scan shift,
+shares, flat timing (setup +4.5 ps, hold +4.6 ps) and the IR split
+(2.407% at worst). `make signoff` has not yet been run as one command
+from a clean checkout. The RTL is frozen at commit 94360df with the
+outline and the south-edge pin order (Marietta-EFE specification,
+section 3.4). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -87,19 +84,21 @@ Closed:
 - Both partitions routed and signed off (`SIGNOFF PASS`, run r06), the
   transmit partition through the ECO stage on its extracted routes.
 - The top routed with zero router violations on the partitions' final
-  views, with slack met at every corner in its own sign-off run.
+  views and signed off (`SIGNOFF PASS`, run r08b).
+- `make handoff` in full on the databases of runs r06 and r08b: every
+  level's GDS, netlists, SPEF, SDC in both modes, the partitions'
+  abstracts and Liberty, and the flat timing reports.
+- The stage code that the partition and top scripts share (placement
+  repair, repair on the tree, detailed routing, the final stage, the scan
+  walk, the wire figures) is in one set of procedures in
+  `flow/scripts/common.tcl`.
 
 Open, in the order of the next work:
 
-- One sign-off run of the top with the pending list empty, to give it
-  `SIGNOFF PASS` (run r08 failed only on the stale row).
 - `make signoff` as one command from a clean checkout; the levels were
   built stage by stage in one build folder, the partitions in run r06 and
   the top in run r08.
-- `make handoff` in full: the partitions' views were written and compared
-  with sign-off (shift too), the top's and the flat views were not run.
-- The clean-up of the stage code that the partition and top scripts share,
-  and release 1.0.
+- Release 1.0, from that run.
 
 ## Building and testing
 
