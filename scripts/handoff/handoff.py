@@ -141,6 +141,36 @@ def sdc_lines(path):
     return [line.rstrip("\n") for line in open(path) if not line.startswith("#")]
 
 
+# Sign-off writes the commands of one kind on different objects in no fixed
+# order (the macros' derates came out in either order in two runs). Within a
+# run of one command, the lines that sign-off read are taken in the order
+# written here when no two of them differ only in their numbers, since then
+# no line overrides another and the order means nothing.
+def in_written_order(written, read):
+    def runs(lines):
+        start = 0
+        for index in range(1, len(lines) + 1):
+            if index == len(lines) or lines[index].split()[:1] != lines[start].split()[:1]:
+                yield start, index
+                start = index
+
+    aligned = list(read)
+    if len(written) != len(read):
+        return aligned
+    for start, end in runs(written):
+        mine, theirs = written[start:end], read[start:end]
+        if mine == theirs or [line.split()[:1] for line in theirs] != [line.split()[:1] for line in mine]:
+            continue
+        keys = [NUMBER.sub("#", line) for line in mine]
+        if len(set(keys)) != len(keys):
+            continue
+        by_key = {NUMBER.sub("#", line): line for line in theirs}
+        if set(by_key) != set(keys) or not all(same_numbers(line, by_key[key]) for line, key in zip(mine, keys)):
+            continue
+        aligned[start:end] = [by_key[key] for key in keys]
+    return aligned
+
+
 # The written constraints must be those that sign-off read, line for line.
 # A register without a clock arrival is untimed here, and moves the mean
 # clock arrival, so in a mode where OpenSTA leaves some the slack is not
@@ -160,6 +190,7 @@ def compare_slack(args):
     mine = args.out / "sdc" / f"{args.level}_{args.mode}.sdc"
     theirs = effective_sdc(args.runs, args.level, args.mode)
     written, read = sdc_lines(mine), sdc_lines(theirs)
+    read = in_written_order(written, read)
     if len(written) != len(read):
         problems.append(f"{mine} has {len(written)} lines and {theirs} {len(read)}")
     moved = set()
