@@ -37,6 +37,9 @@ run did not reach the stage that gives the figure.
    r07  44d5dca  marietta_efe  eco      +27.5     0        +6.9 (FF)      0         2      2,398
    r08  70eb909  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
    r08b 3492107  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
+   r09  3492107  efe_lane      final    +205.0    0        +7.8 (FF)      0         0      1,581
+   r09  3492107  efe_tx        eco      +36.1     0        +4.2 (FF)      0         0      5,686
+   r09  3492107  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
    ===  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -71,3 +74,7 @@ Records:
   merge had added each cell's shapes once for each file that held it),
   signed off whole:
   ``SIGNOFF PASS`` (``r07-top-grid-views.rst``, section 7).
+* r09: release 1.0, ``make signoff`` from a clean checkout, the release
+  runs and ``make handoff`` (``r09-release.rst``). Every level gives
+  ``SIGNOFF PASS``, and every database equals that of run r06 or r08, so
+  the routed picture of run r08 stands for it.

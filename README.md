@@ -12,26 +12,27 @@ top level with four receive lanes (`efe_lane`) and one transmit partition
 
 ![Routed top with its five partitions (run r08)](runs/r08-top-routed.png)
 
-Release 1.0 is not made. Every level gives `SIGNOFF PASS`: both
-partitions in run r06 (recorded) and the top in run r08b, which is run
-r08's routed databases with the top's layout merged again after the
-hand-off's layout check found each cell's shapes added once for each file
-that held it (`runs/r07-top-grid-views.rst`, section 7). The project's
-own checks pass on the final databases of every level: scan shift,
-shares, flat timing (setup +4.5 ps, hold +4.6 ps) and the IR split
-(2.407% at worst). `make signoff` has not yet been run as one command
-from a clean checkout. The RTL is frozen at commit 94360df with the
+**Release 1.0** is commit 3492107, built and signed off by run r09
+(`runs/r09-release.rst`): `make signoff` from a clean checkout rebuilt
+every level from the RTL to GDS in 3 hours 27 minutes, and the sign-off
+command gives `SIGNOFF PASS` for `efe_lane`, `efe_tx` and `marietta_efe`,
+both in that run and with `--release`. The project's own checks pass on
+the same databases: scan shift at every level, the hold-buffer and SLVT
+shares, flat timing across both levels (setup +4.5 ps, hold +4.6 ps) and
+the IR split (2.407% at worst). `make handoff` builds every hand-off view
+from them. The run's databases equal those of runs r06 (partitions) and
+r08 (top) byte for byte. The RTL is frozen at commit 94360df with the
 outline and the south-edge pin order (Marietta-EFE specification,
-section 3.4). `signoff/pending` is empty.
+section 3.4). `signoff/pending` is empty. What is still weak is listed
+under "What is closed and what is open".
 
 ## Targets and results
 
-The partitions' figures come from their sign-off runs in run r06 (the
-lane built with the stage scripts of commit 67e610c, the transmit
-partition with those of commit bf98e41, both recorded in
-`runs/signoff.csv`), the top's from its sign-off run r08 (built at commit
-70eb909, recorded), and flat timing from the project's own script on the
-same databases (`runs/r07-top-grid-views.rst`). Throughput and
+Every figure comes from run r09, the release run (`runs/r09-release.rst`):
+the sign-off command's runs on each level and the project's flat timing
+and checks on the same databases. Its figures equal those recorded in
+`runs/signoff.csv` from runs r06 and r08, and the source column names the
+run that first gave each one. Throughput and
 the loops come from the sign-off command's bench, which CI runs at every
 landing. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
 the fast corner (FF) for hold, with 5% OCV, 35 ps setup and 10 ps hold
@@ -39,7 +40,7 @@ uncertainty, on extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup: lane +205.0 ps, transmit +36.1 ps, top +17.9 ps; flat +4.5 ps | r06, r08, flat |
+| Clock | 900 MHz (1.111 ns) | setup: lane +205.0 ps, transmit +36.1 ps, top +17.9 ps; flat +4.5 ps | r09 (r06, r08), flat |
 | Egress throughput | at least 1.8 G events/s | 1.80018 G events/s | bench, `test=workload` |
 | Egress credit loop | within 9 cycles | 8 cycles | bench assertion |
 | Release to acknowledgment | within 8 cycles | 7 cycles | bench assertion |
@@ -81,24 +82,32 @@ Closed:
   and the south-edge pin order.
 - The self-checking top-level testbench: 12 runs, about 4 s on the RTL,
   100% line and branch coverage, 30 of 30 and 20 of 20 mutants caught.
-- Both partitions routed and signed off (`SIGNOFF PASS`, run r06), the
-  transmit partition through the ECO stage on its extracted routes.
-- The top routed with zero router violations on the partitions' final
-  views and signed off (`SIGNOFF PASS`, run r08b).
-- `make handoff` in full on the databases of runs r06 and r08b: every
-  level's GDS, netlists, SPEF, SDC in both modes, the partitions'
-  abstracts and Liberty, and the flat timing reports.
+- Every level routed and signed off from a clean checkout by `make
+  signoff`, and `signoff run --release` passed on each (run r09, release
+  1.0).
+- `make handoff` in full on run r09's databases: every level's GDS (the
+  top with the partitions merged in), netlists and the flat netlist, SPEF
+  at three corners, SDC in both modes, the partitions' abstracts,
+  Liberty, port budgets and latency, and the flat timing reports.
 - The stage code that the partition and top scripts share (placement
   repair, repair on the tree, detailed routing, the final stage, the scan
   walk, the wire figures) is in one set of procedures in
   `flow/scripts/common.tcl`.
 
-Open, in the order of the next work:
+Open and weak, none of which the sign-off command fails:
 
-- `make signoff` as one command from a clean checkout; the levels were
-  built stage by stage in one build folder, the partitions in run r06 and
-  the top in run r08.
-- Release 1.0, from that run.
+- The partitions' mutant runs pass their bars with survivors: one in the
+  lane (`read_register[13]` of a reorder-buffer bank stuck at 0) and
+  seven in `efe_tx` (in `tx_replay`, `tx_link` and `tx_ingress`, among
+  them the top bit of link 0's sequence counter, which only about 32,768
+  flits on one link reach). The top's own run has none.
+- The top's own hold buffers take 9.61% of its cell area against the
+  flow's 10% cap (4.58% flat).
+- Every figure that rests on the SRAM macros uses the kit's typical-only
+  models and is an estimate (`doc/integration.rst`, section 7).
+- The sign-off command's mutant bench once failed to start in CI with
+  "Text file busy" (run again, it passed); that is the command's, not the
+  design's.
 
 ## Building and testing
 
