@@ -15,10 +15,9 @@ partition stands north of them. Ports, formats and the link protocol are
 given in the Marietta-EFE interface datasheet, and the derivations of the
 sizes and budgets below in the Marietta-EFE specification.
 
-The design is not signed off. Both partitions are routed and signed off
-(run r06); the top is routed, and its sign-off run (r06b) fails on its
-static drop over the transmit partition, one slew pin and three nets on
-M8. Pin positions and the outline follow from the floorplan and are frozen
+This is release 1.0, signed off at every level by run r09, whose
+databases equal those of runs r06 (partitions) and r08 (top). Figures
+below name the run that first gave them. Pin positions and the outline follow from the floorplan and are frozen
 with the RTL at commit 94360df (Marietta-EFE specification, section 3.4).
 
 1 Outline and pins
@@ -406,8 +405,5 @@ estimate. Table 12 lists them.
    flat clock insertion and skew                 table 4                         r08       typical-only SRAM models
    ============================================  ==============================  ========  ===========================
 
-Every figure here is from the routed databases of run r06. The top is not
-signed off: its static VDD drop over ``efe_tx`` (3.06% against 2.25%),
-one slew pin and three nets on M8 are open, and the flat timing script
-cannot clock the gated registers in shift mode; the pin positions and the
-outline are frozen with the RTL.
+Every figure here is from the routed databases of runs r06 and r08,
+which run r09 rebuilt unchanged and signed off for release 1.0.

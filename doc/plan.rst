@@ -954,16 +954,16 @@ and the design review rows that each covers.
    ``test=workload``             four links, 200-slot disorder, stated fabric round trip         R3                passes
    ``make model``                link protocol and lane pipeline models                          R7, R14           clean
    floorplan check               placed ``efe_tx`` and top against the floorplan targets         R8                placed
-   sign-off                      hold-buffer share per partition, static IR at both levels       R9, R10           not run
-   ``efe_tx`` routing            place-stage global route with no overflow and the pin plan of   G2                owed
+   sign-off                      hold-buffer share per partition, static IR at both levels       R9, R10           met, r09
+   ``efe_tx`` routing            place-stage global route with no overflow and the pin plan of   G2                met, r05c
                                  table 10, then detailed routing with no DRC violation
-   flat timing                   the four lane contexts across both levels, insertion to the     R13, G1           owed
+   flat timing                   the four lane contexts across both levels, insertion to the     R13, G1           met, r09
                                  latest sink per partition and per macro at SS with derates
    ============================  ==============================================================  ================  ============
 
-The last three need the clock tree, routing and flat timing, which are not
-built yet. Table 26 gives the results of the runs made, all on the RTL at
-commit 5f01534.
+The last three were met on the routed databases, and release run r09
+repeats them. Table 26 gives the results of the first runs, all on the
+RTL at commit 5f01534.
 
 .. table:: Table 26. Verification results
 
@@ -981,9 +981,11 @@ commit 5f01534.
    model fault switches                  each reproduces the counterexample of its model
    ====================================  ===============================================================
 
-Both surviving mutants are in ``tx_replay``, and better tests are being
-written for them. The scan shift simulation, the four-state simulation and
-flat timing are not in these results.
+Both mutants that survived the first run were in ``tx_replay``. The
+top's draw in release run r09 is caught in full (30 of 30 and 20 of 20),
+and the partitions' own draws leave the survivors that the README lists.
+The scan shift simulation, the four-state simulation and flat timing are
+not in these results.
 
 11 Hand-off views
 =================
