@@ -105,6 +105,18 @@ Open and weak, none of which the sign-off command fails:
   flow's 10% cap (4.58% flat).
 - Every figure that rests on the SRAM macros uses the kit's typical-only
   models and is an estimate (`doc/integration.rst`, section 7).
+- Flow weaknesses found by reading the scripts, left alone so that the
+  release databases stay as built: a partition's hold repair after
+  routing and in the ECO stage has no buffer-share limit (the 8% share is
+  held only at the clock tree stage, and the shares check reads 2.58% and
+  4.68%); the top's hold repair takes any error as the share limit, not
+  only the resizer's share message; the placed partitions' views use the
+  kit's wire figures without the M5 clock figures; the floorplan check
+  walks at most 6 repair buffers to a scan input, where the flow walks 12.
+- The comment above `efe_tx`'s scan constraints calls its edge north; the
+  pins are on the east edge. It stays until the constraints change next,
+  because the hand-off refuses constraints that differ from those that
+  sign-off read.
 - The sign-off command's mutant bench once failed to start in CI with
   "Text file busy" (run again, it passed); that is the command's, not the
   design's.
