@@ -84,6 +84,26 @@ and the IR split.
    die area                                71,350 um2
    ======================================  ==================================================
 
+Table 3 gives the worst path of each level in ``func`` from its sign-off
+run (shift mode relaxes setup by its slower clock and keeps the same hold
+paths). The layout of the top (``r09-top-routed.png``, written from this
+run's final DEF with ``scripts/layout_picture.py``) is that of run r08.
+
+.. table:: Table 3. Worst paths of run r09, func
+
+   ==============  ==========  =========  =============================================================
+   Level           Check       Slack      Path
+   ==============  ==========  =========  =============================================================
+   ``efe_lane``    setup, SS   +205.0 ps  ``data_sequence[3]_reg`` to ``u_rob.g_bank[0].u_high.wr_en_reg``
+   ``efe_lane``    hold, FF    +7.8 ps    ``u_rob.bank_entry[148]_reg`` to ``peer_sack_flags[2]_reg``
+   ``efe_tx``      setup, SS   +36.1 ps   ``tx3_flit[60]_reg`` to the output port ``tx3_flit[60]``
+   ``efe_tx``      hold, FF    +4.2 ps    ``g_link[3].u_link.ack_flit[87]_reg`` to ``tx3_flit[87]_reg``
+   top             setup, SS   +17.9 ps   ``u_lane0`` (its timing view) to ``u_merge.g_lane[2].fill[6]_reg``
+   top             hold, FF    +5.6 ps    ``tx_data[126]_reg`` to ``strip_ready_reg`` of ingress station 1
+   flat            setup, SS   +4.5 ps    ``scan_in[0]`` to ``u_lane0/rel_data[87]_reg/SI``
+   flat            hold, FF    +4.6 ps    ``u_tx/g_link[2].replay_entry[124]_reg`` to ``u_tx/tx2_flit[156]_reg``
+   ==============  ==========  =========  =============================================================
+
 3 Release runs
 ==============
 

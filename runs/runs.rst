@@ -14,33 +14,33 @@ run did not reach the stage that gives the figure.
 
 .. table:: Table 1. Runs
 
-   ===  =======  ============  =======  ========  =======  =============  ========  =====  ==========
-   Run  Commit   Level         Stage    WNS (ps)  TNS      Hold WNS (ps)  Overflow  DRC    Area (um2)
-   ===  =======  ============  =======  ========  =======  =============  ========  =====  ==========
-   r01  080e81c  efe_lane      place    +258.0    0        +16 (ideal)    -         -      1,468
-   r01  080e81c  efe_tx        place    +19.9     0        +16 (ideal)    -         -      5,162
-   r01  080e81c  marietta_efe  place    +17.6     0        -              -         -      2,199
-   r02  94360df  efe_tx        place    +58.8     0        -              -         -      5,161
-   r02  94360df  marietta_efe  place    +84.1     0        -              -         -      2,201
-   r03  ec88fe6  efe_lane      final    +223.4    0        +2.6 (FF)      0         0      1,581
-   r03  ec88fe6  efe_tx        groute   +4.5      0        +4.8 (FF)      0         -      -
-   r04  2fb7687  efe_lane      final    +208.5    0        +8.3 (FF)      0         0      1,581
-   r04  -        efe_tx        groute   +55.7     0        +2.5 (FF)      537       -      -
-   r04  -        marietta_efe  groute   +63.2     0        +2.9 (FF)      0         -      -
-   r05a 009ff78  efe_tx        droute   -6.8      -15.6    +1.4 (FF)      0         2      -
-   r05c a705337  efe_tx        final    -24.2     -24.8    -4.2 (FF)      0         0      5,750
-   r05  -        marietta_efe  droute   +10.1     0        +1.7 (FF)      0         2      -
-   r06  67e610c  efe_lane      final    +205.0    0        +7.8 (FF)      0         0      1,581
-   r06  bf98e41  efe_tx        eco      +36.1     0        +4.2 (FF)      0         0      5,686
-   r06a 2299244  marietta_efe  final    +25.4     0        -1.9 (FF)      0         0      2,289
-   r06b 3b8f71e  marietta_efe  eco      +25.2     0        +1.4 (FF)      0         0      2,317
-   r07  44d5dca  marietta_efe  eco      +27.5     0        +6.9 (FF)      0         2      2,398
-   r08  70eb909  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
-   r08b 3492107  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
-   r09  3492107  efe_lane      final    +205.0    0        +7.8 (FF)      0         0      1,581
-   r09  3492107  efe_tx        eco      +36.1     0        +4.2 (FF)      0         0      5,686
-   r09  3492107  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
-   ===  =======  ============  =======  ========  =======  =============  ========  =====  ==========
+   ====  =======  ============  =======  ========  =======  =============  ========  =====  ==========
+   Run   Commit   Level         Stage    WNS (ps)  TNS      Hold WNS (ps)  Overflow  DRC    Area (um2)
+   ====  =======  ============  =======  ========  =======  =============  ========  =====  ==========
+   r01   080e81c  efe_lane      place    +258.0    0        +16 (ideal)    -         -      1,468
+   r01   080e81c  efe_tx        place    +19.9     0        +16 (ideal)    -         -      5,162
+   r01   080e81c  marietta_efe  place    +17.6     0        -              -         -      2,199
+   r02   94360df  efe_tx        place    +58.8     0        -              -         -      5,161
+   r02   94360df  marietta_efe  place    +84.1     0        -              -         -      2,201
+   r03   ec88fe6  efe_lane      final    +223.4    0        +2.6 (FF)      0         0      1,581
+   r03   ec88fe6  efe_tx        groute   +4.5      0        +4.8 (FF)      0         -      -
+   r04   2fb7687  efe_lane      final    +208.5    0        +8.3 (FF)      0         0      1,581
+   r04   -        efe_tx        groute   +55.7     0        +2.5 (FF)      537       -      -
+   r04   -        marietta_efe  groute   +63.2     0        +2.9 (FF)      0         -      -
+   r05a  009ff78  efe_tx        droute   -6.8      -15.6    +1.4 (FF)      0         2      -
+   r05c  a705337  efe_tx        final    -24.2     -24.8    -4.2 (FF)      0         0      5,750
+   r05   -        marietta_efe  droute   +10.1     0        +1.7 (FF)      0         2      -
+   r06   67e610c  efe_lane      final    +205.0    0        +7.8 (FF)      0         0      1,581
+   r06   bf98e41  efe_tx        eco      +36.1     0        +4.2 (FF)      0         0      5,686
+   r06a  2299244  marietta_efe  final    +25.4     0        -1.9 (FF)      0         0      2,289
+   r06b  3b8f71e  marietta_efe  eco      +25.2     0        +1.4 (FF)      0         0      2,317
+   r07   44d5dca  marietta_efe  eco      +27.5     0        +6.9 (FF)      0         2      2,398
+   r08   70eb909  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
+   r08b  3492107  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
+   r09   3492107  efe_lane      final    +205.0    0        +7.8 (FF)      0         0      1,581
+   r09   3492107  efe_tx        eco      +36.1     0        +4.2 (FF)      0         0      5,686
+   r09   3492107  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
+   ====  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
 
@@ -76,5 +76,5 @@ Records:
   ``SIGNOFF PASS`` (``r07-top-grid-views.rst``, section 7).
 * r09: release 1.0, ``make signoff`` from a clean checkout, the release
   runs and ``make handoff`` (``r09-release.rst``). Every level gives
-  ``SIGNOFF PASS``, and every database equals that of run r06 or r08, so
-  the routed picture of run r08 stands for it.
+  ``SIGNOFF PASS``, and every database equals that of run r06 or r08
+  (``r09-top-routed.png``).

@@ -10,7 +10,7 @@ acknowledges it and replays it when acknowledgments stop. The design is a
 top level with four receive lanes (`efe_lane`) and one transmit partition
 (`efe_tx`), 22 SRAM macros in all.
 
-![Routed top with its five partitions (run r08)](runs/r08-top-routed.png)
+![Routed top with its five partitions (run r09, release 1.0)](runs/r09-top-routed.png)
 
 **Release 1.0** is commit 3492107, built and signed off by run r09
 (`runs/r09-release.rst`): `make signoff` from a clean checkout rebuilt
