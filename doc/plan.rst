@@ -933,20 +933,22 @@ and the design review rows that each covers.
    Run                           Covers                                                          Review rows       Status
    ============================  ==============================================================  ================  ============
    ``test=inorder``              in-order traffic, release to acknowledgment loop, window                          passes
-                                 edges, invalid events, rejected packets, counter reads
+                                 edges, invalid events, rejected packets, counter reads, an
+                                 urgent acknowledgment held for a transmit credit
    ``test=disorder``             200-slot disorder and copies in both directions                 R7                passes
    ``test=loss``                 loss in both directions, lost acknowledgment of a released      R7, R14           passes
-                                 flit at a credit limit of 1 on all four links
+                                 flit at a credit limit of 1 on all four links, a replay of
+                                 130 flits past the peer's flags
    ``test=sack +sack=32``        selective acknowledgments with the peer's window at 32                            passes
-   ``test=sack +sack=128``       the same at 128, a full turn of the sequence (about 66,000      R14               passes
-                                 flits) and stale stored flags
+   ``test=sack +sack=128``       the same at 128, a full turn of the sequence on links 0 and 1   R14               passes
+                                 (about 66,000 flits each) and stale stored flags
    ``test=config``               rejected writes, limits below the count in use, reserved        R6, R12, R15,     passes
                                  tags, flow writes among events, credit pulses with nothing      R16, R19
-                                 in use
+                                 in use, a credit limit reached by back-to-back flits
    ``test=reset``                reset in mid-traffic, three resets at the minimum length from   R4, R5, R19       passes
                                  random states, access in the first allowed cycle
    ``test=restart``              restart of one quiet link while the others run, restart         R17, R18, R20     passes
-                                 during a replay
+                                 during a replay, each followed by a replay on fresh flags
    ``test=stall``                egress stall without replay, single events in empty queues,     R1, R11           passes
                                  egress credit loop
    ``test=ingress``              both ingress ports on one link, a link out of peer credits      R2                passes

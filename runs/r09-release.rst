@@ -152,10 +152,15 @@ are the same.
 5 What was not checked
 ======================
 
-The partitions' mutant runs pass their bars with survivors: one in the
-lane (a read register bit of the reorder buffer stuck at 0) and seven in
-``efe_tx`` (in ``tx_replay``, ``tx_link`` and ``tx_ingress``). They are
-listed in the README with what became of them. The sign-off runs took
+The partitions' mutant draws passed their bars with survivors: lane 29
+of 30 and 20 of 20 caught, ``efe_tx`` 26 of 30 and 17 of 20 (the top 30
+of 30 and 20 of 20). Six of them got better tests after this run, which
+change only the testbench; on this run's databases the same draws then
+catch lane 30 of 30 and 20 of 20 and ``efe_tx`` 29 of 30 and 19 of 20,
+and bench, coverage and gate-level simulation pass at every level
+(``signoff run --only design,bench,coverage,mutants,gatesim``). The two
+survivors left are listed in the README with the reason no top-level
+test reaches them. The sign-off runs took
 their SRAM figures from the kit's typical-only models, so every figure
 that rests on the macros is an estimate (Marietta-EFE integration notes,
 section 7).

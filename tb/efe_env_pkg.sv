@@ -255,6 +255,7 @@ package efe_env_pkg;
     int                 egress_probe_latency;
     int                 egress_probe_worst;
     longint             ack_only_deadline  [LINK_COUNT];
+    bit                 urgent_first       [LINK_COUNT];
     longint             cum_deadline       [LINK_COUNT];
     int unsigned        cum_target         [LINK_COUNT];
     bit                 head_watch         [LINK_COUNT];
@@ -365,6 +366,7 @@ package efe_env_pkg;
         ack_probe_armed[link]    = 0;
         ack_probe_deadline[link] = 0;
         ack_only_deadline[link]  = 0;
+        urgent_first[link]       = 0;
         cum_deadline[link]       = 0;
         head_watch[link]         = 0;
         head_last[link]          = -1;
@@ -653,6 +655,17 @@ package efe_env_pkg;
           end
         end
         return;
+      end
+
+      // an urgent acknowledgment goes ahead of new data
+      if (urgent_first[link]) begin
+        if (flit_is_ack_only(flit)) begin
+          urgent_first[link] = 0;
+        end
+        else if (flit_seq(flit) == state.next_seq) begin
+          efe_log::error($sformatf("link %0d: new flit %0d sent ahead of the urgent acknowledgment", link, flit_seq(flit)));
+          urgent_first[link] = 0;
+        end
       end
 
       // every flit carries the lane's latest cumulative acknowledgment

@@ -947,7 +947,9 @@ package efe_ref_pkg;
         body[103:96]  = 8'(epoch);
         body[95:64]   = 32'(made);
         body[63:0]    = random.wide();
-        tag           = random.below(128);
+        // Tags take every value but the two reserved codes, so that each bit
+        // of the reorder path carries data.
+        tag           = random.below(int'(TAG_CONFIG));
         flit          = flit_make(body, tag, next_seq, cum);
         kept[int'(next_seq)] = flit;
         created.push_back({16'(tag), body});

@@ -357,6 +357,28 @@ module marietta_efe_tb;
       cycles(50);
     end
 
+    // A duplicate below the window that comes while the link has no
+    // transmit credit is answered once one returns, ahead of the new flit
+    // that waits.
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      env.tx_control[link].hold = 1;
+      for (int index = 0; index < 8; index++) begin
+        void'(env.send_event(0, link));
+      end
+    end
+    cycles(60);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      void'(env.send_event(1, link));
+      env.inject(link, seq_add(env.peer[link].next_seq, -2));
+    end
+    cycles(60);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      env.tx_control[link].hold   = 0;
+      env.ack_only_deadline[link] = env.cycle + 24;
+      env.urgent_first[link]      = 1;
+    end
+    drain(500);
+
     // events of no valid flow
     void'(env.send_event(1, 200));
     void'(env.send_event(1, TAG_CONFIG));
@@ -419,8 +441,9 @@ module marietta_efe_tb;
   endtask
 
   // loss in both directions, replays on both sides, the lost
-  // acknowledgment of a released flit with credit_limit = 1, and replays
-  // with flags stored before the latest acknowledgment
+  // acknowledgment of a released flit with credit_limit = 1, replays with
+  // flags stored before the latest acknowledgment, and a replay longer than
+  // the peer's flags
   task automatic test_loss();
     bit          use_link [LINK_COUNT];
     int unsigned first    [LINK_COUNT];
@@ -499,6 +522,8 @@ module marietta_efe_tb;
     replay_flagged_tail();
     drain(3000);
     replay_moved_past_flags();
+    drain(3000);
+    replay_past_peer_window();
     drain(3000);
     read_counters();
   endtask
@@ -644,6 +669,50 @@ module marietta_efe_tb;
     end
   endtask
 
+  // Flit f is lost, and again in the first replay, while the peer flags
+  // f + 1 to f + 63 of the 130 sent. The first replay must resend f and
+  // every flit from f + 64 to f + 129, so it runs past the far end of the
+  // stored flags.
+  task automatic replay_past_peer_window();
+    int unsigned first   [LINK_COUNT];
+    int          checked [LINK_COUNT];
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      fabric(link, 6, 0, 0, 0);
+      env.send_config(CMD_REPLAY_TIMEOUT, link, 800);
+    end
+    sync0(0);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      wait_until_quiet(link, 2000);
+    end
+
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      first[link]   = env.view[link].next_seq;
+      checked[link] = env.view[link].replays_checked;
+      env.down[link].drop_seq[int'(first[link])] = 1;
+    end
+    for (int index = 0; index < 130; index++) begin
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        void'(env.send_event(index % PORT_COUNT, link));
+      end
+    end
+    wait_sent(first, 130, 1000);
+    cycles(60);
+
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      if (!env.view[link].sack_held || env.view[link].sack_base != first[link] || env.view[link].sack_flags != {64'd0, 64'hFFFF_FFFF_FFFF_FFFE}) begin
+        efe_log::error($sformatf("link %0d: no flags of flits %0d to %0d stored", link, seq_add(first[link], 1), seq_add(first[link], 63)));
+      end
+      env.down[link].drop_seq[int'(first[link])] = 1;
+    end
+    wait_delivered(first, 130, 3000);
+
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      if (env.view[link].replays_checked - checked[link] != 2) begin
+        efe_log::error($sformatf("link %0d: %0d replays past the peer's window checked, 2 expected", link, env.view[link].replays_checked - checked[link]));
+      end
+    end
+  endtask
+
   // selective acknowledgment with the peer's window at 32 or 128
   task automatic test_sack();
     int checked;
@@ -697,10 +766,12 @@ module marietta_efe_tb;
     int unsigned first;
     longint      start;
     int          checked;
-    bit          use_link [LINK_COUNT];
+    bit          use_link [PORT_COUNT][LINK_COUNT];
+    longint      start_link0;
     for (int link = 0; link < LINK_COUNT; link++) begin
       fabric(link, 6, 0, 0, 0);
-      use_link[link] = link == 1;
+      use_link[0][link] = link == 0;
+      use_link[1][link] = link == 1;
     end
     env.send_config(CMD_REPLAY_TIMEOUT, 1, 128);
     sync0(0);
@@ -721,15 +792,20 @@ module marietta_efe_tb;
     env.peer[1].rate        = 1000;
     env.peer[1].budget      = -1;
 
-    // a full turn of the sequence
+    // A full turn of the sequence, with link 0 fed from the other port so
+    // that its sequence wraps in the same time.
     for (int port = 0; port < PORT_COUNT; port++) begin
-      flows_of_links(port, use_link);
+      flows_of_links(port, use_link[port]);
       env.gen_rate[port]   = 1000;
-      env.gen_budget[port] = 33000;
+      env.gen_budget[port] = 66000;
     end
-    start = env.link_events[1];
-    while (env.link_events[1] - start < 65400 && env.cycle < cycle_limit - 5000) begin
+    start       = env.link_events[1];
+    start_link0 = env.link_events[0];
+    while ((env.link_events[1] - start < 65400 || env.link_events[0] - start_link0 < 65600) && env.cycle < cycle_limit - 5000) begin
       tick();
+    end
+    if (env.link_events[0] - start_link0 < 65600) begin
+      efe_log::error($sformatf("link 0: only %0d of 65600 events for a full turn of the sequence", env.link_events[0] - start_link0));
     end
     env.gen_budget[0] = 0;
     env.gen_budget[1] = 0;
@@ -904,6 +980,33 @@ module marietta_efe_tb;
     env.send_config(CMD_REPLAY_TIMEOUT, 1, 65535);
     cycles(500);
     drain(4000);
+
+    // credit_limit reached by back-to-back flits
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      fabric(link, 6, 0, 0, 0);
+      env.send_config(CMD_CREDIT_LIMIT, link, 4);
+    end
+    sync0(0);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      int unsigned first;
+      wait_until_quiet(link, 2000);
+      first = env.view[link].next_seq;
+      env.peer[link].stall = 1;
+      for (int index = 0; index < 10; index++) begin
+        void'(env.send_event(0, link));
+      end
+      cycles(100);
+      if (seq_diff(env.view[link].next_seq, first) != 4) begin
+        efe_log::error($sformatf("link %0d: %0d new flits sent against credit_limit 4 with nothing acknowledged", link, seq_diff(env.view[link].next_seq, first)));
+      end
+      env.peer[link].stall = 0;
+      wait_until_quiet(link, 2000);
+    end
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      env.send_config(CMD_CREDIT_LIMIT, link, 256);
+    end
+    sync0(0);
+    drain(4000);
     read_counters();
   endtask
 
@@ -1061,6 +1164,8 @@ module marietta_efe_tb;
       else if (round == 1) begin
         efe_log::note($sformatf("link %0d: events taken behind the restart packet started the new sequence", target));
       end
+      replay_after_restart(target);
+      fabric(target, 8, 32, 0, 10);
       env.send_config(CMD_REPLAY_TIMEOUT, target, 1024);
       env.peer[target].rate   = 400;
       env.peer[target].budget = -1;
@@ -1070,6 +1175,41 @@ module marietta_efe_tb;
     end
     drain(5000);
     read_counters();
+  endtask
+
+  // Flit f of the new sequence is lost and the peer flags the eleven flits
+  // behind it. The replay must resend f alone, whatever flags the link
+  // held before its restart.
+  task automatic replay_after_restart(int link);
+    int unsigned first;
+    int          checked;
+    longint      start;
+    fabric(link, 8, 0, 0, 0);
+    env.send_config(CMD_REPLAY_TIMEOUT, link, 200);
+    sync0(0);
+    wait_until_quiet(link, 2000);
+
+    first   = env.view[link].next_seq;
+    checked = env.view[link].replays_checked;
+    env.down[link].drop_seq[int'(first)] = 1;
+    for (int index = 0; index < 12; index++) begin
+      void'(env.send_event(0, link));
+    end
+    cycles(80);
+    if (!env.view[link].sack_held || env.view[link].sack_base != first) begin
+      efe_log::error($sformatf("link %0d: no flags stored for the hole at flit %0d after the restart", link, first));
+    end
+
+    start = env.cycle;
+    while (env.peer[link].head != seq_add(first, 12) && env.cycle - start < 1000) begin
+      tick();
+    end
+    if (env.peer[link].head != seq_add(first, 12)) begin
+      efe_log::error($sformatf("link %0d: flit %0d lost after the restart was never resent", link, first));
+    end
+    else if (env.view[link].replays_checked - checked != 1) begin
+      efe_log::error($sformatf("link %0d: %0d replays checked after the restart, 1 expected", link, env.view[link].replays_checked - checked));
+    end
   endtask
 
   // egress stall of several replay periods, single-entry queues and the

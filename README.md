@@ -96,11 +96,19 @@ Closed:
 
 Open and weak, none of which the sign-off command fails:
 
-- The partitions' mutant runs pass their bars with survivors: one in the
-  lane (`read_register[13]` of a reorder-buffer bank stuck at 0) and
-  seven in `efe_tx` (in `tx_replay`, `tx_link` and `tx_ingress`, among
-  them the top bit of link 0's sequence counter, which only about 32,768
-  flits on one link reach). The top's own run has none.
+- The release run's mutant draws left survivors in the partitions: lane
+  29 of 30 and 20 of 20 caught, `efe_tx` 26 of 30 and 17 of 20 (the top
+  30 of 30 and 20 of 20). Six of the eight got better tests after the
+  release (commit below), and the same draws then catch lane 30 of 30 and
+  20 of 20, `efe_tx` 29 of 30 and 19 of 20, with the bench, coverage and
+  gate-level runs passing on the release netlists. Two stay: a
+  `remaining > LOOKAHEAD` term in `tx_replay` whose effect a replay's
+  reload always overwrites, and the reset of `word_valid` in `tx_ingress`,
+  which the top's reset order (the ingress station one cycle ahead) keeps
+  from ever mattering; a partition-level bench would need `in1_valid`
+  raised during reset, which the interface forbids. There is no check of
+  the transmit rate of new flits, and the top bit of the sequence counter
+  is tested by a full turn on links 0 and 1 only.
 - The top's own hold buffers take 9.61% of its cell area against the
   flow's 10% cap (4.58% flat).
 - Every figure that rests on the SRAM macros uses the kit's typical-only
