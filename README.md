@@ -99,7 +99,7 @@ Open and weak, none of which the sign-off command fails:
 - The release run's mutant draws left survivors in the partitions: lane
   29 of 30 and 20 of 20 caught, `efe_tx` 26 of 30 and 17 of 20 (the top
   30 of 30 and 20 of 20). Six of the eight got better tests after the
-  release (commit below), and the same draws then catch lane 30 of 30 and
+  release (commit dd069c9), and the same draws then catch lane 30 of 30 and
   20 of 20, `efe_tx` 29 of 30 and 19 of 20, with the bench, coverage and
   gate-level runs passing on the release netlists. Two stay: a
   `remaining > LOOKAHEAD` term in `tx_replay` whose effect a replay's
