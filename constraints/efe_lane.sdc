@@ -92,8 +92,15 @@ set_input_delay  {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.60 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# Configuration, acknowledgments and counter, north edge
-set inputs  [get_ports {cfg_ack_interval cfg_restart rst_n}]
+# Configuration, north edge
+# The configuration decoder sits in the east corner, up to about 330 um
+# from lane 0, so these inputs get the longer outside share.
+set inputs [get_ports {cfg_ack_interval cfg_restart}]
+set_input_delay  {*}$outside -max [expr {0.55 * $period}] $inputs
+set_input_delay  {*}$outside -min 0 $inputs
+
+# Reset, acknowledgments and counter, north edge
+set inputs  [get_ports rst_n]
 set outputs [get_ports {ack_cum ack_flags ack_req ack_urgent peer_ack_valid peer_ack_cum peer_sack_valid peer_sack_flags drop_count}]
 set_input_delay  {*}$outside -max [expr {0.45 * $period}] $inputs
 set_input_delay  {*}$outside -min 0 $inputs

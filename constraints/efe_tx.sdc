@@ -79,7 +79,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ingress interface and flow counter
-set inputs  [get_ports {in0_valid in0_data in1_valid in1_data}]
+set inputs  [get_ports {in0_valid in0_waiting in0_data in1_valid in1_data}]
 set outputs [get_ports {in0_ready in1_ready flow_drop_count}]
 set_input_delay  {*}$outside -max [expr {0.45 * $period}] $inputs
 set_input_delay  {*}$outside -min 0 $inputs

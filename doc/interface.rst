@@ -294,7 +294,7 @@ Every counter is 16 bits, cleared at reset, and wraps.
    Index  Counts
    =====  ======================================================================================
    0      configuration packets rejected (any command)
-   1      ingress events dropped because their flow is invalid or their tag is not 0-127
+   1      ingress events dropped because their flow is invalid or their tag is not 0-127, or by a restart of their link (section 6)
    2-5    flits dropped by lane 0 to 3: already held, beyond the window, or a duplicate below it
    6-9    replays started on link 0 to 3
    =====  ======================================================================================
@@ -334,7 +334,9 @@ The lane asks its link's transmitter for an acknowledgment-only flit:
   change; it is sent in a cycle in which the link has no other flit to send,
 * as an urgent request when a duplicate below the window arrives, and every
   ``ack_interval`` cycles while the head is held but cannot be released for
-  want of a release queue entry; it is sent ahead of new data.
+  want of a release queue entry; it is sent ahead of new data. A count of
+  blocked cycles that is already at or past a lowered ``ack_interval``
+  fires at once.
 
 Requests that arrive while one is pending merge into it; the flit carries
 the lane's state at the time it is formed.
@@ -397,12 +399,16 @@ protocol models, section 4):
 ----------------------------
 
 Each ingress port has an 8-entry queue in ``efe_tx`` and its own copy of
-the flow table. An event whose flow is invalid is dropped and counted. A
+the flow table. The queue of ``sched0_in`` has one spare entry beyond the
+eight (section 6). An event whose flow is invalid is dropped and counted. A
 valid event goes to its entry's destination link with the entry's link tag
 as its flow tag. Each link takes at most one event per cycle. When both
 ports have an event for the same link, the higher class wins and equal
 classes alternate round robin. The losing port's event waits at the head
-of its queue, and the events behind it wait too.
+of its queue, and the events behind it wait too. An event whose link cannot
+take it, for want of a peer or transmit credit or during a replay, also
+waits at the head of its queue with the events behind it, until the link
+takes it or a restart of the link drops it (section 6).
 
 5.4 Merge
 ---------
@@ -422,12 +428,23 @@ this engine. Lane ``I`` sets ``H`` to 0, clears its valid bitmap and its
 flags, and drops its pending acknowledgment requests; its release queue and
 events already released are kept. Transmitter ``I`` sets ``N`` to 0 and
 ``A`` to 16'hFFFF, forgets its outstanding flits and stored flags, stops a
-replay and clears its timer; its transmit credits in use are kept. The
-lane's part takes effect within 4 cycles of the packet's transfer at the
-pin. The transmitter's part takes effect in order with the events of
-``sched0_in``: every event taken on ``sched0_in`` before the packet is
-numbered before the restart, every later one after it. The order against
-``sched1_in`` is free.
+replay and clears its timer; its transmit credits in use are kept. Both
+parts take effect within 4 cycles of the packet's transfer at the pin,
+whatever the peers do. Every event for link ``I`` that the engine holds
+unsent at that time is dropped and counted in counter 1: each one taken on
+``sched0_in`` before the packet, and each one taken on ``sched1_in`` that
+has reached ``efe_tx``. Events taken on ``sched0_in`` after the packet are
+numbered from 0 on the restarted link. The order against the other
+events of ``sched1_in`` is free.
+
+A ``RESTART_LINK`` does not wait behind events. When it is held on
+``sched0_in`` with valid high while ready is low, ready rises for it no
+later than the sixth cycle after the first such cycle, even when the
+ingress queue is full, so the packet is taken however long the events
+ahead of it wait. The bound holds for a scheduler that keeps each waiting
+``RESTART_LINK`` on the pin until it is transferred. A word that replaces
+it in the cycle in which ready rises is kept in a spare queue entry, and
+the next waiting ``RESTART_LINK`` then waits until the queue moves.
 
 The peer must restart the same link, and the fabric must be drained of
 that link's flits in both directions, before either end sends again. A
@@ -463,6 +480,8 @@ resource.
    ``FLOW_WRITE`` against ``sched0_in`` events        in packet order: every earlier event is looked up before the write, every later one after
    ``FLOW_WRITE`` against ``sched1_in`` events        free: a ``sched1_in`` event in the same cycles may see either entry
    other configuration against traffic                takes effect within 4 cycles of the packet's transfer (top and lanes) or in ``sched0_in`` order (``efe_tx``); order against other ports free
+   ``RESTART_LINK`` against events of its link        both parts within 4 cycles of the transfer; every event of the link taken on ``sched0_in`` before the packet and still unsent is dropped and counted
+   ``RESTART_LINK`` waiting on a full ingress queue   ready rises for the packet no later than the sixth cycle after it first waits on the pin
    both egress ports and one lane                     a lane is granted to one port per cycle at most
    counter read response and lane events on port 0    the response goes first
    replay against new flits on one link               replay first; new flits wait until it ends
@@ -586,6 +605,7 @@ edge.
    ``scan_in``           in   3     east   scan chain inputs
    ``scan_out``          out  3     east   scan chain outputs
    ``in0_valid``         in   1     east   ingress word valid from the ``sched0_in`` station
+   ``in0_waiting``       in   1     east   the word on ``in0_data`` waited on the pin with ready low
    ``in0_data``          in   128   east   ingress word
    ``in0_ready``         out  1     east   ingress ready toward the station
    ``in1_valid``         in   1     east   as ``in0_valid`` for ``sched1_in``
@@ -607,6 +627,9 @@ edge.
    ====================  ===  ====  =====  ===================================================
 
 ``inP_valid`` is high only for a word that was transferred at the pin.
+``in0_waiting`` is high instead for a word that was on the pin with valid
+high and ready low; ``efe_tx`` uses it only to raise ``in0_ready`` for a
+waiting ``RESTART_LINK``.
 ``inP_ready`` is driven by a register. It is taken by the top's station
 and then by the port register, so it is on the top pin two cycles after
 ``efe_tx`` drives it. A word transferred at the top pin is taken by the
@@ -615,4 +638,5 @@ three edges. ``efe_tx`` counts every word that this round trip can still
 deliver when it decides ``inP_ready``, so that no word is lost.
 Configuration packets of ``sched0_in`` enter ``efe_tx``
 on ``in0`` like events, so that ``efe_tx`` applies its part of them in
-order.
+order. ``RESTART_LINK`` is the exception: ``efe_tx`` applies it on arrival
+and does not queue it.

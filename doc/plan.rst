@@ -83,16 +83,18 @@ lists its units.
    Unit                 Function
    ===================  =======================================================================
    ``tx_ingress``       one 8-entry queue per ingress port, ready held only while all words
-                        in flight toward the queue have room
-   ``tx_lookup``        flow table lookup, one table copy per ingress port, valid flags in flops
+                        in flight toward the queue have room; ``RESTART_LINK`` applied on
+                        arrival, with a spare entry on ``sched0_in`` for a waiting restart
+   ``tx_lookup``        flow table lookup, one table copy per ingress port, valid flags in
+                        flops, drop of events held for a restarted link
    ``tx_steer``         two-by-four steering with one arbiter per link, class first and then
                         round robin
    ``tx_link`` (4)      sequence numbers, peer credits, outstanding table write, flit assembly,
                         transmit credits
    ``tx_replay`` (4)    replay timer and pointer, skip of flagged flits after the first,
                         outstanding table read
-   ``tx_config``        credit limits, timers, link restart and flow table writes, applied in
-                        ``sched0_in`` order
+   ``tx_config``        credit limits, timers and flow table writes, applied in ``sched0_in``
+                        order
    ===================  =======================================================================
 
 1.4 Top
@@ -338,7 +340,7 @@ has 1,312 tracks at its 0.064 um pitch. The partition's M6 straps, a
 0.072 um spacing, which leaves 1,113. Link 0's share of the steering
 output, the configuration and the counters is planned to cross tables 0
 and 1 (about 180 nets). Link 3's share (about 180 nets) and the ingress
-path (2 x 130 nets), which enters on M6 at the east edge, are planned to
+path (131 and 130 nets), which enters on M6 at the east edge, are planned to
 cross tables 2 and 3. Table 9 gives the signal nets of the placed database
 of run r05c that have pins on both sides of each pair.
 
@@ -415,7 +417,7 @@ west to east. Table 10 gives the pin plan of ``efe_tx``.
    south, link 2          ``tx2_*``, last bits                                 74     x = 170.896-175.972            M5
    south, link 3          ``tx3_*``                                            162    x = 211.572-222.676            M5
    south, link 3          ``ack3_*``, ``peer3_*`` (lane middle at 239.184)     292    x = 222.676-242.676            M5
-   east                   ``in0_*``, south half of outstanding table 3         130    y = 2.904-44.904               M6
+   east                   ``in0_*``, south half of outstanding table 3         131    y = 2.904-44.904               M6
    east                   ``in1_*``, north half of outstanding table 3         130    y = 44.904-83.904              M6
    east, north end        ``scan_en``, ``scan_in``, ``scan_out``               7      y = 84.404-86.980              M4
    =====================  ===================================================  =====  =============================  =====

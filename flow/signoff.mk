@@ -6,13 +6,12 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_LEVELS := $(PARTITIONS) $(TOP)
 
 # Thread count of each level's build and sign-off run, pinned because the
-# placer and router repeat exactly only at a fixed count: these are the
-# counts that built the recorded databases (lane 6 in run r06, efe_tx 8 in
-# run r06, the top 8 in run r08). Lane and efe_tx side by side use 14 of
-# the machine's 15 cores.
-SIGNOFF_THREADS_efe_lane     := 6
-SIGNOFF_THREADS_efe_tx       := 8
-SIGNOFF_THREADS_marietta_efe := 8
+# placer and router repeat exactly only at a fixed count. The lane and
+# efe_tx run side by side on the machine's 15 cores, and efe_tx, the
+# longest, gets most of them. The top runs alone.
+SIGNOFF_THREADS_efe_lane     := 4
+SIGNOFF_THREADS_efe_tx       := 11
+SIGNOFF_THREADS_marietta_efe := 14
 
 .PHONY: signoff signoff-build signoff-runs $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-final-,$(SIGNOFF_LEVELS))
 

@@ -11,6 +11,7 @@ module efe_tx
   output logic [2:0]             scan_out,
 
   input  logic                   in0_valid,
+  input  logic                   in0_waiting,
   input  logic [WORD_BITS-1:0]   in0_data,
   output logic                   in0_ready,
   input  logic                   in1_valid,
@@ -79,6 +80,7 @@ module efe_tx
   logic [1:0]                        head_config;
   logic [1:0]                        head_invalid;
   logic [1:0][6:0]                   lookup_flow;
+  logic [1:0][3:0]                   held;
   logic [1:0]                        head_pop;
 
   logic [1:0]                        request;
@@ -93,6 +95,7 @@ module efe_tx
   logic [LINKS-1:0][15:0]            replay_timeout;
   logic [LINKS-1:0][7:0]             tx_credit_limit;
   logic [LINKS-1:0]                  restart;
+  logic [LINKS-1:0]                  restart_unused;
   logic                              write_enable;
   logic [6:0]                        write_flow;
   logic [19:0]                       write_entry;
@@ -185,6 +188,7 @@ module efe_tx
     .rst_n        (rst_n_q),
     .scan_en      (scan_en),
     .in_valid     (in0_valid),
+    .in_waiting   (in0_waiting),
     .in_data      (in0_data),
     .in_ready     (in0_ready),
     .head_pop     (head_pop[0]),
@@ -192,7 +196,9 @@ module efe_tx
     .head_event   (head_event[0]),
     .head_config  (head_config[0]),
     .head_invalid (head_invalid[0]),
-    .lookup_flow  (lookup_flow[0])
+    .lookup_flow  (lookup_flow[0]),
+    .held         (held[0]),
+    .restart      (restart)
   );
 
   tx_ingress #(
@@ -202,6 +208,7 @@ module efe_tx
     .rst_n        (rst_n_q),
     .scan_en      (scan_en),
     .in_valid     (in1_valid),
+    .in_waiting   (1'b0),
     .in_data      (in1_data),
     .in_ready     (in1_ready),
     .head_pop     (head_pop[1]),
@@ -209,7 +216,9 @@ module efe_tx
     .head_event   (head_event[1]),
     .head_config  (head_config[1]),
     .head_invalid (head_invalid[1]),
-    .lookup_flow  (lookup_flow[1])
+    .lookup_flow  (lookup_flow[1]),
+    .held         (held[1]),
+    .restart      (restart_unused)
   );
 
   // flow lookup
@@ -222,7 +231,9 @@ module efe_tx
     .head_config     (head_config),
     .head_invalid    (head_invalid),
     .lookup_flow     (lookup_flow),
+    .held            (held),
     .head_pop        (head_pop),
+    .restart         (restart),
     .write_enable    (write_enable),
     .write_flow      (write_flow),
     .write_entry     (write_entry),
@@ -248,7 +259,6 @@ module efe_tx
     .credit_limit    (credit_limit),
     .replay_timeout  (replay_timeout),
     .tx_credit_limit (tx_credit_limit),
-    .restart         (restart),
     .write_enable    (write_enable),
     .write_flow      (write_flow),
     .write_entry     (write_entry),

@@ -94,8 +94,9 @@ module lane_ack
     ack_interval <= cfg_ack_interval;
   end
 
+  // A count already past a lowered interval fires at once.
   assign blocked_next = blocked_cycles + 16'd1;
-  assign interval_hit = head_blocked & (blocked_next == ack_interval);
+  assign interval_hit = head_blocked & (blocked_next >= ack_interval);
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart || !head_blocked || interval_hit) begin

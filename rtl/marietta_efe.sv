@@ -92,6 +92,7 @@ module marietta_efe
 
   // efe_tx ports
   logic [1:0]                        tx_in_valid;
+  logic [1:0]                        tx_in_waiting;
   logic [1:0][WORD_BITS-1:0]         tx_in_data;
   logic [1:0]                        tx_in_ready;
   logic [LINKS-1:0]                  tx_valid;
@@ -110,6 +111,7 @@ module marietta_efe
 
   // top units
   logic [1:0]                        strip_in_valid;
+  logic [1:0]                        strip_in_waiting;
   logic [1:0][WORD_BITS-1:0]         strip_in_data;
   logic [1:0]                        strip_in_ready;
   logic [1:0]                        merge_out_valid;
@@ -207,6 +209,7 @@ module marietta_efe
     .pin_in_data    (pin_in_data),
     .pin_in_ready   (pin_in_ready),
     .in_valid       (strip_in_valid),
+    .in0_waiting    (strip_in_waiting[0]),
     .in_data        (strip_in_data),
     .in_ready       (strip_in_ready),
     .pin_out_valid  (pin_out_valid),
@@ -360,21 +363,27 @@ module marietta_efe
   // Scheduler ingress
   // =========================================================================
 
+  // only sched0_in carries configuration packets
+  assign strip_in_waiting[1] = 1'b0;
+
   for (genvar port = 0; port < 2; port++) begin : g_ingress
     top_ingress_station u_ingress_station (
-      .clk         (clk),
-      .rst_n       (core_rst_n),
-      .strip_valid (strip_in_valid[port]),
-      .strip_data  (strip_in_data[port]),
-      .strip_ready (strip_in_ready[port]),
-      .tx_valid    (tx_in_valid[port]),
-      .tx_data     (tx_in_data[port]),
-      .tx_ready    (tx_in_ready[port])
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .strip_valid   (strip_in_valid[port]),
+      .strip_waiting (strip_in_waiting[port]),
+      .strip_data    (strip_in_data[port]),
+      .strip_ready   (strip_in_ready[port]),
+      .tx_valid      (tx_in_valid[port]),
+      .tx_waiting    (tx_in_waiting[port]),
+      .tx_data       (tx_in_data[port]),
+      .tx_ready      (tx_in_ready[port])
     );
   end
 
   // Every word still goes to efe_tx, which applies its own commands in
-  // order with the events of sched0_in.
+  // order with the events of sched0_in, except RESTART_LINK, which it
+  // applies on arrival.
   top_config_decoder u_config_decoder (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -426,6 +435,7 @@ module marietta_efe
     .scan_in          (scan_in[6:4]),
     .scan_out         (scan_out[6:4]),
     .in0_valid        (tx_in_valid[0]),
+    .in0_waiting      (tx_in_waiting[0]),
     .in0_data         (tx_in_data[0]),
     .in0_ready        (tx_in_ready[0]),
     .in1_valid        (tx_in_valid[1]),

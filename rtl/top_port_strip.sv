@@ -28,6 +28,7 @@ module top_port_strip
   input  logic [1:0][WORD_BITS-1:0]       pin_in_data,
   output logic [1:0]                      pin_in_ready,
   output logic [1:0]                      in_valid,
+  output logic                            in0_waiting,
   output logic [1:0][WORD_BITS-1:0]       in_data,
   input  logic [1:0]                      in_ready,
 
@@ -42,7 +43,9 @@ module top_port_strip
 
   // valids, credits and ready
   // An ingress word counts only when the ready already on the pin was high.
-  // The register therefore takes valid and pin ready together.
+  // The register therefore takes valid and pin ready together. A word on
+  // sched0_in that waits for ready is flagged, because a waiting
+  // RESTART_LINK raises ready for itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_valid      <= '0;
@@ -50,6 +53,7 @@ module top_port_strip
       pin_tx_valid  <= '0;
       tx_credit     <= '0;
       in_valid      <= '0;
+      in0_waiting   <= 1'b0;
       pin_in_ready  <= '0;
       pin_out_valid <= '0;
       out_credit    <= '0;
@@ -60,6 +64,7 @@ module top_port_strip
       pin_tx_valid  <= tx_valid;
       tx_credit     <= pin_tx_credit;
       in_valid      <= pin_in_valid & pin_in_ready;
+      in0_waiting   <= pin_in_valid[0] & ~pin_in_ready[0];
       pin_in_ready  <= in_ready;
       pin_out_valid <= out_valid;
       out_credit    <= pin_out_credit;

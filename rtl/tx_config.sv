@@ -15,7 +15,6 @@ module tx_config
   output logic [LINKS-1:0][8:0]  credit_limit,
   output logic [LINKS-1:0][15:0] replay_timeout,
   output logic [LINKS-1:0][7:0]  tx_credit_limit,
-  output logic [LINKS-1:0]       restart,
 
   output logic                   write_enable,
   output logic [6:0]             write_flow,
@@ -32,7 +31,6 @@ module tx_config
   logic        set_timeout;
   logic        set_tx_credit;
   logic        set_flow;
-  logic        set_restart;
 
   // range checks
   assign link_index      = index[7:2] == 6'd0;
@@ -46,7 +44,6 @@ module tx_config
   assign set_timeout   = packet_valid && (command == CMD_REPLAY_TIMEOUT) && link_index && timeout_value;
   assign set_tx_credit = packet_valid && (command == CMD_TX_CREDIT_LIMIT) && link_index && tx_credit_value;
   assign set_flow      = packet_valid && (command == CMD_FLOW_WRITE) && flow_value;
-  assign set_restart   = packet_valid && (command == CMD_RESTART_LINK) && link_index;
 
   // link registers
   always_ff @(posedge clk) begin
@@ -55,7 +52,6 @@ module tx_config
         credit_limit[i]    <= CREDIT_LIMIT_RESET;
         replay_timeout[i]  <= REPLAY_TIMEOUT_RESET;
         tx_credit_limit[i] <= TX_CREDIT_LIMIT_RESET;
-        restart[i]         <= 1'b0;
       end
     end
     else begin
@@ -69,7 +65,6 @@ module tx_config
         if (set_tx_credit && (index[1:0] == 2'(i))) begin
           tx_credit_limit[i] <= value[7:0];
         end
-        restart[i] <= set_restart && (index[1:0] == 2'(i));
       end
     end
   end

@@ -13,7 +13,10 @@ module tx_lookup
   input  logic [1:0]                 head_config,
   input  logic [1:0]                 head_invalid,
   input  logic [1:0][6:0]            lookup_flow,
+  input  logic [1:0][3:0]            held,
   output logic [1:0]                 head_pop,
+
+  input  logic [LINKS-1:0]           restart,
 
   input  logic                       write_enable,
   input  logic [6:0]                 write_flow,
@@ -64,6 +67,9 @@ module tx_lookup
     logic [1:0]            result_link;
     logic [1:0]            result_class;
     logic                  result_usable;
+    logic                  result_stale;
+    logic [3:0]            occupancy;
+    logic [LINKS-1:0][3:0] older;
 
     // flow table copy
     efe_regfile_128x64 u_table (
@@ -133,8 +139,33 @@ module tx_lookup
       end
     end
 
+    // words older than each link's last restart
+    // When a restart takes effect, every word of this port already in the
+    // queue or the stages is older than it. An older word for the restarted
+    // link is dropped when it reaches the result stage, so that it cannot
+    // be sent on the new stream.
+    assign occupancy = held[p] + 4'(read_valid) + 4'(result_valid);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        older <= '0;
+      end
+      else begin
+        for (int i = 0; i < LINKS; i++) begin
+          if (restart[i]) begin
+            older[i] <= occupancy - 4'(result_pop);
+          end
+          else if (older[i] != 4'd0) begin
+            older[i] <= older[i] - 4'(result_pop);
+          end
+        end
+      end
+    end
+
+    assign result_stale = restart[result_link] || (older[result_link] != 4'd0);
+
     // result toward steering
-    assign result_usable       = !result_invalid && result_flow_valid;
+    assign result_usable       = !result_invalid && result_flow_valid && !result_stale;
     assign request[p]          = result_valid && !result_config && result_usable;
     assign drop[p]             = result_valid && !result_config && !result_usable;
     assign config_seen[p]      = result_valid && result_config;

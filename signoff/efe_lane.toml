@@ -38,7 +38,12 @@ output_ns = [0.0, 0.666]
 against = "mean"
 
 [[timing.port]]
-name = ["cfg_*", "rst_n", "ack_*", "peer_*", "drop_count"]
+name = ["cfg_*"]
+input_ns = [0.0, 0.611]
+against = "mean"
+
+[[timing.port]]
+name = ["rst_n", "ack_*", "peer_*", "drop_count"]
 input_ns = [0.0, 0.499]
 output_ns = [0.0, 0.499]
 against = "mean"

@@ -67,6 +67,6 @@ place_pin_row south [port_bits replay_count2 replay_count3 flow_drop_count] [exp
 set table_south [um [[[dict get $outstanding 3] getBBox] yMin]]
 set table_north [um [[[dict get $outstanding 3] getBBox] yMax]]
 set split [expr {($table_south + $table_north) / 2}]
-place_pin_row east [port_bits in0_valid in0_data in0_ready] $table_south $split M6
+place_pin_row east [port_bits in0_valid in0_waiting in0_data in0_ready] $table_south $split M6
 place_pin_row east [port_bits in1_valid in1_data in1_ready] $split [expr {$table_north - 3.0}] M6
 place_pin_row east [port_bits scan_en scan_in scan_out] [expr {$table_north - 2.5}] [expr {$height - 0.5}]
