@@ -272,7 +272,8 @@ ir-split:
 	$(PYTHON) scripts/ir_split.py --runs $(BUILD)/signoff
 
 # Hand-made runs within the limits must pass. Runs over them, a run of an
-# earlier database and no run at all must fail. The runs name stand-in
+# earlier database, a top run whose levels check failed and no run at all
+# must fail. The runs name stand-in
 # databases, whose contents are only the level's name.
 FAULT_IR := $(BUILD)/fault/ir_split
 
@@ -289,6 +290,10 @@ ir-split-fault:
 	  echo "ir_split passed a lane run of an earlier database"; exit 1; \
 	fi
 	grep "^FAIL: no sign-off run of efe_lane has an IR figure on its current database" $(FAULT_IR)/stale.log
+	if $(PYTHON) scripts/ir_split.py --runs tests/cases/ir_split_levels > $(FAULT_IR)/levels.log; then \
+	  echo "ir_split passed a top run whose levels check failed for efe_tx"; exit 1; \
+	fi
+	grep "^FAIL: no sign-off run of marietta_efe has an IR figure on its current database with every partition passed" $(FAULT_IR)/levels.log
 	if $(PYTHON) scripts/ir_split.py --runs $(FAULT_IR)/none > $(FAULT_IR)/none.log; then \
 	  echo "ir_split passed without any sign-off run"; exit 1; \
 	fi

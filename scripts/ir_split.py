@@ -43,6 +43,25 @@ def stale_databases(report):
     return stale
 
 
+# A top run whose levels check did not pass for every partition counted a
+# partition at its Liberty estimate, or at an earlier layout's power.
+def levels_faults(report):
+    levels = report.get("checks", {}).get("levels")
+    if levels is None:
+        return ["it has no levels check"]
+    faults = []
+    if levels.get("status") != "pass":
+        faults.append(f"its levels check is {levels.get('status')}")
+    items = levels.get("items", [])
+    for item in items:
+        if item.get("status") != "pass":
+            faults.append(f"levels item {item.get('name')} is {item.get('status')}: {item.get('text')}")
+    for partition in PARTITIONS:
+        if not any(partition in item.get("name", "") + " " + item.get("text", "") for item in items):
+            faults.append(f"its levels check names no run of {partition}")
+    return faults
+
+
 # Worst drop of each rail in percent, from the items drop/NET of the ir
 # check, which must agree with the level's figure ir_drop_pct.
 def rail_drops(path, report):
@@ -66,7 +85,7 @@ def rail_drops(path, report):
 
 # The level's own run folder comes first, then any other run of the same
 # design, newest first. The first with an IR figure on the current
-# database is taken.
+# database, and at the top with every partition's run passed, is taken.
 def level_run(runs, level):
     candidates = [runs / level / "report.json"]
     others = [path for path in runs.glob("*/report.json") if path not in candidates]
@@ -89,11 +108,16 @@ def level_run(runs, level):
         if stale:
             reasons.append(f"{path} is of another layout ({'; '.join(stale)})")
             continue
+        faults = levels_faults(report) if level == TOP else []
+        if faults:
+            reasons.append(f"{path} did not pass levels for every partition ({'; '.join(faults)})")
+            continue
         return path, rail_drops(path, report)
 
     if not reasons:
         raise Missing(f"no sign-off run of {level} under {runs} has an IR figure")
-    raise Missing(f"no sign-off run of {level} has an IR figure on its current database: {'; '.join(reasons)}")
+    raise Missing(f"no sign-off run of {level} has an IR figure on its current database"
+                  f"{' with every partition passed' if level == TOP else ''}: {'; '.join(reasons)}")
 
 
 def main():
