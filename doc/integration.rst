@@ -257,19 +257,20 @@ specification, section 2.2). Table 8 gives the sequence, where cycle
 
 .. table:: Table 8. Reset sequence
 
-   ======================  ==========================================================================
-   Cycle                   Event
-   ======================  ==========================================================================
-   ``rst_n`` falls         outputs go quiet three cycles later: ``schedP_in_ready``,
-                           ``linkI_rx_credit``, ``linkI_tx_valid`` and ``schedE_out_valid`` low
-   at least 8 cycles low   every sequence restarts at 0, all credit counts and counters clear,
-                           every register takes its reset value
-   ``r``                   first cycle with ``rst_n`` high
-   ``r`` to ``r + 3``      outputs stay quiet, and the neighbours send nothing
-   ``r + 4``               first cycle in which the neighbours may send a flit, word, valid or
-                           credit pulse, and first of eight receive credits on each
-                           ``linkI_rx_credit``, one a cycle
-   ======================  ==========================================================================
+   ========================  ==========================================================================
+   Cycle                     Event
+   ========================  ==========================================================================
+   ``rst_n`` falls           outputs go quiet three cycles later: ``schedP_in_ready``,
+                             ``linkI_rx_credit``, ``linkI_tx_valid`` and ``schedE_out_valid`` low
+   at least 8 cycles low     every sequence restarts at 0, all credit counts and counters clear,
+                             every register takes its reset value
+   ``r``                     first cycle with ``rst_n`` high
+   ``r`` to ``r + 3``        outputs stay quiet, and the neighbours send nothing
+   ``r + 4``                 first cycle in which the neighbours may send a flit, word, valid or
+                             credit pulse
+   ``r + 5`` to ``r + 12``   the eight initial receive credits on each ``linkI_rx_credit``, one a
+                             cycle
+   ========================  ==========================================================================
 
 The hardware does not enforce the following conditions of use.
 
@@ -290,7 +291,13 @@ The hardware does not enforce the following conditions of use.
 ``RESTART_LINK`` restarts one link at both of its ends in the block,
 and a peer restarts its own link to the block in the same way without
 resetting its other links (Marietta-EFE interface datasheet, section 6).
-The hardware does not enforce the order, so it is a condition of use.
+Both ends of the link in the block restart within 4 cycles of the
+packet's transfer at the pin, whatever the peers do, and every event for
+that link that the block still holds unsent is dropped and counted in
+counter 1. A ``RESTART_LINK`` never waits behind events: held on
+``sched0_in`` while ready is low, it raises ready for itself within 6
+cycles. The hardware does not enforce the order of the two ends, so it is
+a condition of use.
 
 1. To restart one link without a reset, both ends stop new events for
    that link, then each end's software sends ``RESTART_LINK``, and new
@@ -313,8 +320,9 @@ The block is configured in band. A configuration packet is a word on
 ``sched0_in`` with flow tag 16'hFFFE in bits 127:112, the command in
 111:104, the index in 103:96 and the value in 31:0. The transmit
 partition applies its commands in order with the events of ``sched0_in``,
-and the top and the lanes apply theirs within 4 cycles of the packet's
-transfer at the pin. A packet with an unknown
+except ``RESTART_LINK``, and the top and the lanes apply theirs within 4
+cycles of the packet's transfer at the pin, as the transmit partition does
+``RESTART_LINK``. A packet with an unknown
 command or an index or value out of range is rejected and counted in
 counter 0. Table 9 gives the registers with their reset values.
 
@@ -381,6 +389,13 @@ Both SRAM types, ``fakeregfile_128x64`` and ``fakeram_256x128``, are the
 kit's fakeram views with typical-only Liberty. Their clock-to-output is
 derated by 10% either way, and every figure that rests on them is an
 estimate. Table 12 lists them.
+
+The flow table lookup relies on two behaviours of the 128x64 register file
+behind ``efe_regfile_128x64`` that only the project's simulation model
+provides: a read of the word written at the same edge returns the old
+word, and the read data holds until the next read. Any memory put in its
+place must do both. The kit's own view of this macro is single-port and
+drives unknown data without a read.
 
 .. table:: Table 12. Estimates
 

@@ -55,7 +55,7 @@ never read before they are written.
 The neighbours send no flit, valid or credit pulse before the fourth cycle
 after ``rst_n`` rises. The engine's own first transfer is no earlier:
 the first of the eight initial receive credits is on each
-``linkI_rx_credit`` in the fourth cycle after the first cycle in which
+``linkI_rx_credit`` in the fifth cycle after the first cycle in which
 ``rst_n`` is high, and all eight follow on successive cycles (section 2.1).
 
 A reset of the engine alone takes its four links down. The peers'
@@ -131,14 +131,18 @@ delay of 0.
 * Link receive: a flit is transferred in every cycle in which
   ``linkI_rx_valid`` is high. The link controller sends a flit only while it
   holds a credit. It starts with none; the engine returns eight after reset
-  and one for every flit it takes, so the engine never stalls a link.
+  and one for every flit it takes, so the engine never stalls a link. A
+  credit may be used from the cycle after its pulse.
 * Link transmit: a flit is transferred in every cycle in which
   ``linkI_tx_valid`` is high. The engine counts its transmit credits in use,
   starting from zero at reset, and sends only while that count is below
   the link's ``TX_CREDIT_LIMIT``. A pulse on ``linkI_tx_credit`` frees one.
 * Scheduler ingress: a word is transferred in a cycle in which both
   ``schedP_in_valid`` and ``schedP_in_ready`` are high. Ready may fall
-  without a transfer.
+  without a transfer. Valid may also fall, and the word change, in a cycle
+  without a transfer. Ready is high whenever the queue has room for every
+  word still on its way to it, so an idle engine holds it high. On
+  ``sched0_in`` it also rises for a waiting ``RESTART_LINK`` (section 6).
 * Scheduler egress: a word is transferred in every cycle in which
   ``schedE_out_valid`` is high. The engine counts the egress credits in use,
   starting from zero at reset, and sends only while that count is below the
@@ -250,14 +254,19 @@ link tag is 16'hFFFE or 16'hFFFF is rejected whatever its valid bit.
 the counter value in 15:0. The response takes an egress credit like an
 event. The decoder holds one response at a time, from its packet until
 the egress register takes the response. A ``READ_COUNTER`` whose transfer
-at the pin comes more than 2 cycles before the previous response is on
+at the pin comes more than 3 cycles before the previous response is on
 ``sched0_out`` is rejected, so a reader that waits for each response is
 never rejected. A waiting response with no ``sched0_out`` credit free also
 holds back lane events on that port; ``sched1_out`` keeps going. When one
 lane alone has an event and both ports have a credit, ``sched0_out`` takes
-it. A response includes every
-event counted at least 16 cycles before its packet was taken at the pin;
-after a quiet period of 16 cycles it is exact.
+it, unless a response takes ``sched0_out``; then the lane's event may leave
+on ``sched1_out`` in the same cycle. Counter 1 counts an event when
+``efe_tx`` looks it up, after every word ahead of it on its port, and
+counters 6 to 9 count a replay when its timer expires, whether or not its
+first flit leaves. A response includes every event counted at least 16
+cycles before its packet was taken at the pin; after 16 cycles with no
+transfer at the pins, empty ingress queues and no replay starting, it is
+exact.
 
 4 Registers and counters
 ========================
@@ -334,9 +343,10 @@ The lane asks its link's transmitter for an acknowledgment-only flit:
   change; it is sent in a cycle in which the link has no other flit to send,
 * as an urgent request when a duplicate below the window arrives, and every
   ``ack_interval`` cycles while the head is held but cannot be released for
-  want of a release queue entry; it is sent ahead of new data. A count of
-  blocked cycles that is already at or past a lowered ``ack_interval``
-  fires at once.
+  want of a release queue entry; it is sent ahead of new data. The first
+  repeat comes ``ack_interval`` cycles after the head is first blocked. A
+  count of blocked cycles that is already at or past a lowered
+  ``ack_interval`` fires at once.
 
 Requests that arrive while one is pending merge into it; the flit carries
 the lane's state at the time it is formed.
@@ -364,7 +374,9 @@ restart). The outstanding count is ``(N - (A + 1)) mod 2^16``.
   in progress. It restarts when ``A`` advances and when an
   acknowledgment-only flit arrives whose base is ``A + 1`` with flag 0 set
   (the peer holds the head but cannot release it). When it reaches
-  ``replay_timeout`` a replay starts and counter 6 + ``I`` counts it.
+  ``replay_timeout`` a replay starts and counter 6 + ``I`` counts it. A
+  timer already at or past a lower ``replay_timeout`` written to it
+  expires at once.
 * Replay: resends the outstanding flits from ``A + 1`` up to ``N - 1`` in
   order. The first, ``A + 1``, is always resent. Each later one is skipped
   when the stored flags mark it. An acknowledgment that arrives during the
@@ -385,7 +397,9 @@ protocol models, section 4):
 * With no flags stored (after reset, a restart or a discard), an
   acknowledgment-only flit's flags are kept whatever their base.
 * An acknowledgment that arrives during a replay moves its start no later
-  than 16 cycles after the flit carrying it is on ``linkI_rx``. A replay
+  than 16 cycles after the flit carrying it is on ``linkI_rx``, so no flit
+  that it acknowledges is replayed on ``linkI_tx`` in cycle ``n + 16`` or
+  later, where ``n`` is that flit's cycle on ``linkI_rx``. A replay
   that has already passed the new ``A + 1`` goes on with the flags that it
   took at its start.
 * An acknowledgment-only flit is applied in this order: its cumulative
@@ -435,7 +449,8 @@ unsent at that time is dropped and counted in counter 1: each one taken on
 ``sched0_in`` before the packet, and each one taken on ``sched1_in`` that
 has reached ``efe_tx``. Events taken on ``sched0_in`` after the packet are
 numbered from 0 on the restarted link. The order against the other
-events of ``sched1_in`` is free.
+events of ``sched1_in`` is free. A restart raises no acknowledgment
+request.
 
 A ``RESTART_LINK`` does not wait behind events. When it is held on
 ``sched0_in`` with valid high while ready is low, ready rises for it no
@@ -478,8 +493,8 @@ resource.
    reorder slot released and rewritten by a new flit  a flit for sequence ``s + 256`` is beyond the window until ``s`` is released, so it cannot meet ``s``
    flow table write and lookup of one entry           a lookup in the write's cycle gets the old entry; ``sched0_in`` events after the packet always see the new one
    ``FLOW_WRITE`` against ``sched0_in`` events        in packet order: every earlier event is looked up before the write, every later one after
-   ``FLOW_WRITE`` against ``sched1_in`` events        free: a ``sched1_in`` event in the same cycles may see either entry
-   other configuration against traffic                takes effect within 4 cycles of the packet's transfer (top and lanes) or in ``sched0_in`` order (``efe_tx``); order against other ports free
+   ``FLOW_WRITE`` against ``sched1_in`` events        free until the write is applied, which waits for every ``sched0_in`` word ahead of the packet; ``sched1_in`` events never see the old entry after the new one
+   other configuration against traffic                takes effect within 4 cycles of the packet's transfer, counted inside the engine (top and lanes), or in ``sched0_in`` order (``efe_tx``); order against other ports free. At the pins, where ``t`` is the packet's cycle on the pin, a flit on ``linkI_rx`` from cycle ``t + 4`` meets the restarted lane, and words on ``schedE_out`` from cycle ``t + 9`` are sent under the new ``EGRESS_CREDIT_LIMIT``
    ``RESTART_LINK`` against events of its link        both parts within 4 cycles of the transfer; every event of the link taken on ``sched0_in`` before the packet and still unsent is dropped and counted
    ``RESTART_LINK`` waiting on a full ingress queue   ready rises for the packet no later than the sixth cycle after it first waits on the pin
    both egress ports and one lane                     a lane is granted to one port per cycle at most

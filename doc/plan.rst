@@ -47,7 +47,11 @@ flits or reads for a replay, not both in one cycle. Both are the kit's
 fakeram views, used in place. Both have typical-only Liberty, so the
 figures that rest on them are estimates. Each is instantiated through a
 wrapper (``efe_regfile_128x64``, ``efe_ram_256x128``) that has the
-project's simulation model behind it.
+project's simulation model behind it. The flow table lookup needs two
+behaviours of the 128x64 register file that only that model provides, and
+any memory put in its place must have both: a read of the word written at
+the same edge returns the old word, and the read data holds until the
+next read.
 
 1.2 Receive lane
 ----------------
