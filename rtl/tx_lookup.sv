@@ -70,6 +70,8 @@ module tx_lookup
     logic                  result_stale;
     logic [3:0]            occupancy;
     logic [LINKS-1:0][3:0] older;
+    logic [LINKS-1:0]      older_ahead;
+    logic [LINKS-1:0]      stale_links;
 
     // flow table copy
     efe_regfile_128x64 u_table (
@@ -143,26 +145,32 @@ module tx_lookup
     // When a restart takes effect, every word of this port already in the
     // queue or the stages is older than it. An older word for the restarted
     // link is dropped when it reaches the result stage, so that it cannot
-    // be sent on the new stream.
+    // be sent on the new stream. Both outcomes of each count are formed
+    // first, and the late result_pop only selects one, to keep the grant
+    // path short.
     assign occupancy = held[p] + 4'(read_valid) + 4'(result_valid);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        older <= '0;
+        older       <= '0;
+        older_ahead <= '0;
       end
       else begin
         for (int i = 0; i < LINKS; i++) begin
           if (restart[i]) begin
-            older[i] <= occupancy - 4'(result_pop);
+            older[i]       <= result_pop ? occupancy - 4'd1 : occupancy;
+            older_ahead[i] <= result_pop ? (occupancy > 4'd1) : (occupancy != 4'd0);
           end
-          else if (older[i] != 4'd0) begin
-            older[i] <= older[i] - 4'(result_pop);
+          else if (result_pop && older_ahead[i]) begin
+            older[i]       <= older[i] - 4'd1;
+            older_ahead[i] <= older[i] > 4'd1;
           end
         end
       end
     end
 
-    assign result_stale = restart[result_link] || (older[result_link] != 4'd0);
+    assign stale_links  = restart | older_ahead;
+    assign result_stale = stale_links[result_link];
 
     // result toward steering
     assign result_usable       = !result_invalid && result_flow_valid && !result_stale;
