@@ -120,12 +120,12 @@ the top-level testbench.
    |       |                                                    |           | safe order in R20.                                 |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R18   | A link restart left the work in flight undefined.  | serious   | The release queue and the transmit credits in use  | ``test=restart``, including a restart    |
-   |       | Clearing the release queue would lose events       |           | are kept. ``efe_tx`` applies the restart in        | during a replay with the link's transmit |
-   |       | already released in order, clearing the transmit   |           | ``sched0_in`` order, so earlier events belong to   | credits in use and events waiting behind |
-   |       | credits in use would overrun the link controller,  |           | the old sequence and later ones to the new. The    | the packet                               |
-   |       | and an event near the restart packet on            |           | lane part takes effect within 4 cycles.            |                                          |
-   |       | ``sched0_in`` could be numbered on either side of  |           |                                                    |                                          |
-   |       | it.                                                |           |                                                    |                                          |
+   |       | Clearing the release queue would lose events       |           | are kept. Both parts of the restart take effect    | during a replay with the link's transmit |
+   |       | already released in order, clearing the transmit   |           | within 4 cycles of the packet's transfer. Each     | credits in use and events waiting behind |
+   |       | credits in use would overrun the link controller,  |           | event that ``efe_tx`` still holds for the link is  | the packet                               |
+   |       | and an event near the restart packet on            |           | dropped and counted, so earlier events belong to   |                                          |
+   |       | ``sched0_in`` could be numbered on either side of  |           | the old sequence or are dropped, and later ones go |                                          |
+   |       | it.                                                |           | to the new (row H1).                               |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R19   | With credit counts in use starting from zero, a    | serious   | Such a pulse is ignored. The scheduler and the     | ``test=config``, ``test=reset``          |
    |       | credit pulse that arrives with nothing in use,     |           | link controllers are reset with the engine and     |                                          |
@@ -266,6 +266,53 @@ specification. Table 3 gives the findings.
    |       | fit in 19 um. A 200 um block would also move the   |           |                                                    |                                          |
    |       | columns of links 0 and 3 off their lanes'          |           |                                                    |                                          |
    |       | acknowledgment pins by about 28 um.                |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+
+Release 1.0 findings
+====================
+
+Four faults were found in release 1.0 (commit 3492107) after it was made:
+two in the RTL, one port budget looser than the specification's, and
+one project check that accepted an incomplete run. They were mended
+together and laid out anew in run r10. Table 4 gives the findings.
+
+.. table:: Table 4. Release 1.0 findings
+
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | No.   | Failing case                                       | Severity  | Fix or reason for none                             | Covered by                               |
+   +=======+====================================================+===========+====================================================+==========================================+
+   | H1    | A link whose peer had stopped (an engine held in   | serious   | ``efe_tx`` applies ``RESTART_LINK`` when it        | ``test=stuck`` (a silent peer at its     |
+   |       | reset, or a scheduler that no longer returned      |           | arrives and never queues it. Each event that it    | credit limit, and a restart behind a     |
+   |       | egress credits) held ``sched0_in``. The lookup     |           | still holds for the link is dropped and counted in | stalled link), ``test=restart`` (events  |
+   |       | kept an event at its result stage until steering   |           | counter 1. A ``RESTART_LINK`` that waits on        | held before the packet dropped); both    |
+   |       | granted it, and the link offered nothing at its    |           | ``sched0_in`` with ready low raises ready for      | fail on the RTL of release 1.0           |
+   |       | credit limit, so the queue and ready stopped       |           | itself within 6 cycles, through a flag from the    |                                          |
+   |       | behind it. ``RESTART_LINK``, applied by ``efe_tx`` |           | port strip (``in0_waiting``) and a spare ninth     |                                          |
+   |       | in queue order and seen by the decoder only once   |           | entry in the queue (interface datasheet, sections  |                                          |
+   |       | transferred, could then never pass, and a          |           | 5.3 and 6, table 9).                               |                                          |
+   |       | transferred restart waited without bound behind    |           |                                                    |                                          |
+   |       | events of another stalled link while the old       |           |                                                    |                                          |
+   |       | stream went on replaying.                          |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | H2    | After ``ACK_INTERVAL`` was lowered below a lane's  | minor     | The lane compares its count with ``>=``, so a      | ``test=interval``, which fails on the    |
+   |       | count of blocked cycles, the blocked-head repeat   |           | count already past a lowered interval fires at     | RTL of release 1.0                       |
+   |       | waited until the 16-bit count wrapped, about       |           | once (interface datasheet, section 5.1).           |                                          |
+   |       | 64,000 cycles, while a peer with a shorter replay  |           |                                                    |                                          |
+   |       | timer replayed needlessly.                         |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | H3    | The lane's ``cfg_ack_interval`` and                | minor     | Both inputs are constrained and signed off at 0.55 | lane sign-off, port budgets and slack    |
+   |       | ``cfg_restart`` were constrained and signed off at |           | T (0.611 ns outside, 465 ps inside) in the lane's  | (run r10)                                |
+   |       | 0.45 T outside the lane, with ``rst_n``, although  |           | SDC and sign-off configuration, and the published  |                                          |
+   |       | the specification gives them 0.55 T because the    |           | budgets are rebuilt.                               |                                          |
+   |       | decoder sits up to 330 um from lane 0. The         |           |                                                    |                                          |
+   |       | hand-off published the looser budget.              |           |                                                    |                                          |
+   +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
+   | H4    | The IR split took the top's figures from any top   | minor     | The split takes the top's figures only from a run  | make checks (ir-split-fault, a hand-made |
+   |       | run with an IR figure on the current databases. A  |           | whose levels check passed for every partition, and | top run with ``efe_tx``'s levels item    |
+   |       | top run started before ``efe_tx``'s run had        |           | fails with the reason otherwise.                   | failed) and run r10                      |
+   |       | finished counted ``efe_tx`` at its Liberty         |           |                                                    |                                          |
+   |       | estimate and failed levels, yet the split passed   |           |                                                    |                                          |
+   |       | on it.                                             |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
 
 All twelve runs of the top-level testbench pass on the RTL at commit

@@ -444,13 +444,20 @@ events already released are kept. Transmitter ``I`` sets ``N`` to 0 and
 ``A`` to 16'hFFFF, forgets its outstanding flits and stored flags, stops a
 replay and clears its timer; its transmit credits in use are kept. Both
 parts take effect within 4 cycles of the packet's transfer at the pin,
-whatever the peers do. Every event for link ``I`` that the engine holds
-unsent at that time is dropped and counted in counter 1: each one taken on
-``sched0_in`` before the packet, and each one taken on ``sched1_in`` that
-has reached ``efe_tx``. Events taken on ``sched0_in`` after the packet are
-numbered from 0 on the restarted link. The order against the other
-events of ``sched1_in`` is free. A restart raises no acknowledgment
-request.
+whatever the peers do. Where ``t`` is the packet's cycle on the pin, a
+flit on ``linkI_rx`` from cycle ``t + 4`` meets the restarted lane, no
+flit of the old stream is on ``linkI_tx`` from cycle ``t + 6``, and from
+cycle ``t + 10`` every flit on ``linkI_tx`` carries the restarted lane's
+cumulative acknowledgment; before that a flit may still carry the old one.
+
+Every event for link ``I`` that the engine holds unsent when the restart
+takes effect is dropped: each one taken on ``sched0_in`` before the
+packet, and each one taken on ``sched1_in`` in cycle ``t`` or earlier.
+Counter 1 counts each when ``efe_tx`` looks it up (section 3.5), which
+can come later if it waits behind an event for another link. Events taken
+on ``sched0_in`` after the packet, and on ``sched1_in`` after cycle ``t``,
+are numbered from 0 on the restarted link. A restart raises no
+acknowledgment request.
 
 A ``RESTART_LINK`` does not wait behind events. When it is held on
 ``sched0_in`` with valid high while ready is low, ready rises for it no
@@ -475,8 +482,11 @@ hardware does not enforce the order, so it is a condition of use:
    ``rst_n`` rise.
 
 A flit of the old stream that reaches a restarted lane with a sequence
-number in its new window would be taken as new, which is why the drain
-comes first.
+number in its new window would be taken as new, which is why new events
+wait for the drain. An acknowledgment of the old stream that reaches a
+restarted transmitter while the fabric drains can still move its ``A``
+past ``N``; neither condition keeps it out, and the engine does not
+detect it.
 
 7 Where requests meet
 =====================
@@ -495,7 +505,7 @@ resource.
    ``FLOW_WRITE`` against ``sched0_in`` events        in packet order: every earlier event is looked up before the write, every later one after
    ``FLOW_WRITE`` against ``sched1_in`` events        free until the write is applied, which waits for every ``sched0_in`` word ahead of the packet; ``sched1_in`` events never see the old entry after the new one
    other configuration against traffic                takes effect within 4 cycles of the packet's transfer, counted inside the engine (top and lanes), or in ``sched0_in`` order (``efe_tx``); order against other ports free. At the pins, where ``t`` is the packet's cycle on the pin, a flit on ``linkI_rx`` from cycle ``t + 4`` meets the restarted lane, and words on ``schedE_out`` from cycle ``t + 9`` are sent under the new ``EGRESS_CREDIT_LIMIT``
-   ``RESTART_LINK`` against events of its link        both parts within 4 cycles of the transfer; every event of the link taken on ``sched0_in`` before the packet and still unsent is dropped and counted
+   ``RESTART_LINK`` against events of its link        both parts within 4 cycles of the transfer; every unsent event of the link taken on ``sched0_in`` before the packet, or on ``sched1_in`` in its cycle or earlier, is dropped and counted
    ``RESTART_LINK`` waiting on a full ingress queue   ready rises for the packet no later than the sixth cycle after it first waits on the pin
    both egress ports and one lane                     a lane is granted to one port per cycle at most
    counter read response and lane events on port 0    the response goes first

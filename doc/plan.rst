@@ -930,8 +930,9 @@ that the neighbours may use, the fourth after ``rst_n`` rises.
 quiet link and once during a replay. The design has one clock, so there is
 no transfer between clocks to test.
 
-The testbench has twelve runs. Table 25 lists them with the other checks
-and the design review rows that each covers.
+The testbench has twelve runs, two of which hold a second test. Table 25
+lists them with the other checks and the design review rows that each
+covers.
 
 .. table:: Table 25. Runs and review rows
 
@@ -953,10 +954,16 @@ and the design review rows that each covers.
                                  in use, a credit limit reached by back-to-back flits
    ``test=reset``                reset in mid-traffic, three resets at the minimum length from   R4, R5, R19       passes
                                  random states, access in the first allowed cycle
-   ``test=restart``              restart of one quiet link while the others run, restart         R17, R18, R20     passes
-                                 during a replay, each followed by a replay on fresh flags
+   ``test=restart``              restart of one quiet link while the others run, restart         R17, R18, R20,    passes
+                                 during a replay with events held before the packet dropped,     H1
+                                 each followed by a replay on fresh flags
+   ``test=stuck``                restart of a link whose peer is silent at its credit limit,     H1                passes
+                                 with the ingress queue full, a restart behind a stalled link,
+                                 two restarts back to back (in the run of ``test=restart``)
    ``test=stall``                egress stall without replay, single events in empty queues,     R1, R11           passes
                                  egress credit loop
+   ``test=interval``             ``ACK_INTERVAL`` lowered below a lane's count of blocked        H2                passes
+                                 cycles (in the run of ``test=stall``)
    ``test=ingress``              both ingress ports on one link, a link out of peer credits      R2                passes
    ``test=twolane``              two lanes at one event per cycle each                           R1                passes
    ``test=workload``             four links, 200-slot disorder, stated fabric round trip         R3                passes

@@ -19,6 +19,30 @@ package efe_env_pkg;
   // and the bench allows 16 more for the pipeline from the pin to the counter.
   localparam int COUNTER_SETTLE = 32;
 
+  // A READ_COUNTER taken up to 3 cycles before the previous response is on
+  // sched0_out is accepted.
+  localparam int READ_OVERLAP   = 3;
+
+  // Link restart, counted from the packet's transfer in cycle t. The restart
+  // acts on decisions from cycle t + 4 on, and a transmit flit reaches its
+  // pin two cycles after its decision. The lane's new cumulative
+  // acknowledgment takes the release-to-pin path.
+  localparam int RESTART_RX_PIN       = 4;
+  localparam int RESTART_TX_PIN       = 6;
+  localparam int RESTART_CUM_PIN      = 10;
+
+  // A lowered ack_interval reaches the lane by cycle w + 4 and fires at
+  // once, and the urgent flit then takes the release-to-pin path.
+  localparam int INTERVAL_PIN_LIMIT   = 11;
+
+  // ready for a waiting RESTART_LINK, from its first cycle
+  localparam int RESTART_READY_LIMIT  = 6;
+
+  // A sched1_in event for the link taken from t - 3 to t + 2 may be ordered
+  // either way against the restart, and the tests keep out of that window.
+  localparam int RESTART_PORT1_BEFORE = 4;
+  localparam int RESTART_PORT1_AFTER  = 2;
+
   // ===========================================================================
   // One ingress word on its way to a link
   // ===========================================================================
@@ -44,10 +68,13 @@ package efe_env_pkg;
     int unsigned  last_cum;
     longint       recent[$];
     longint       epoch_cycle;
+    longint       tx_epoch_cycle;
 
     // transmitter
     int unsigned  next_seq;
     flit_t        sent[int];
+    flit_t        old_sent[int];
+    longint       old_until;
     int unsigned  held_ack;
     longint       held_ack_cycle;
     flags_t       sack_flags;
@@ -77,16 +104,29 @@ package efe_env_pkg;
     endfunction
 
     function void restart(longint now);
+      restart_lane(now);
+      restart_tx(now);
+    endfunction
+
+    // receive lane part
+    function void restart_lane(longint now);
       presented.delete();
       arrival.delete();
       recent.delete();
+      contiguous      = 0;
+      last_cum        = 16'hFFFF;
+      epoch_cycle     = now;
+    endfunction
+
+    // transmitter part
+    function void restart_tx(longint now);
+      old_sent        = sent;
+      old_until       = now;
       sent.delete();
       progress.delete();
       expected.delete();
       progress.push_back(now);
-      contiguous      = 0;
-      last_cum        = 16'hFFFF;
-      epoch_cycle     = now;
+      tx_epoch_cycle  = now;
       next_seq        = 0;
       held_ack        = 16'hFFFF;
       held_ack_cycle  = now;
@@ -187,6 +227,19 @@ package efe_env_pkg;
     bit                 no_replay;
     int                 link_blocked [LINK_COUNT];
     longint             restart_ordinal [LINK_COUNT];
+    longint             restart_cycle [LINK_COUNT];
+    longint             restart_due [LINK_COUNT];
+    longint             restart_drops [LINK_COUNT];
+    longint             old_cum_until [LINK_COUNT];
+    int                 restart_old_tx [LINK_COUNT];
+    int                 restart_old_cum [LINK_COUNT];
+    longint             tx_data_flits [LINK_COUNT];
+    longint             tx_ack_flits [LINK_COUNT];
+    int unsigned        old_cum_low [LINK_COUNT];
+    int unsigned        old_cum_high [LINK_COUNT];
+    bit                 restart_ready_check;
+    longint             restart_wait_from;
+    int                 restart_wait_worst;
     int                 peer_replays [LINK_COUNT];
     longint             first_rx_flit [LINK_COUNT];
 
@@ -216,7 +269,11 @@ package efe_env_pkg;
     longint             made       [PORT_COUNT];
     longint             ordinal0;
     longint             emerged0;
+    longint             emerged_history [16];
     efe_ingress_record  records [longint];
+    longint             dropped_by_restart [longint];
+    int                 uncounted_port [$];
+    longint             uncounted_place [$];
     efe_fifo            expect_link [2 * LINK_COUNT];
     longint             last_taken [PORT_COUNT];
     longint             sync_id;
@@ -329,6 +386,8 @@ package efe_env_pkg;
       no_replay            = 0;
       trace_link           = -1;
       exact_flags          = 0;
+      restart_ready_check  = 0;
+      restart_wait_worst   = -1;
       ack_probe_worst      = 0;
       egress_probe_port    = 0;
       egress_probe_latency = 0;
@@ -361,6 +420,14 @@ package efe_env_pkg;
         lane_cycle[link]         = -1;
         link_blocked[link]       = 0;
         restart_ordinal[link]    = 0;
+        restart_cycle[link]      = -1000;
+        restart_due[link]        = -1;
+        restart_drops[link]      = 0;
+        old_cum_until[link]      = -1;
+        restart_old_tx[link]     = -1;
+        restart_old_cum[link]    = -1;
+        tx_data_flits[link]      = 0;
+        tx_ack_flits[link]       = 0;
         peer_replays[link]       = 0;
         first_rx_flit[link]      = -1;
         ack_probe_armed[link]    = 0;
@@ -390,10 +457,16 @@ package efe_env_pkg;
         counted[index].clear();
       end
       records.delete();
+      dropped_by_restart.delete();
+      uncounted_port.delete();
+      uncounted_place.delete();
       sync_id            = -1;
       sync_ordinal       = -1;
       ordinal0           = 0;
       emerged0           = -1;
+      foreach (emerged_history[index]) begin
+        emerged_history[index] = -1;
+      end
       read_pending       = 0;
       read_answered      = -1000;
       lead_response      = 0;
@@ -402,6 +475,7 @@ package efe_env_pkg;
       later_cycle        = 0;
       egress_probe_armed = 0;
       rx_credit_check    = 0;
+      restart_wait_from  = -1;
     endfunction
 
     function void drive_idle();
@@ -465,8 +539,10 @@ package efe_env_pkg;
     // One cycle, at the falling edge
     // =========================================================================
     function void step();
+      emerged_history[cycle % 16] = emerged0;
       cycle++;
       efe_log::cycle = cycle;
+      apply_restarts();
 
       if (scrambling) begin
         rst_n = 1;
@@ -638,21 +714,24 @@ package efe_env_pkg;
         $display("TRACE %0d tx  link %0d tag %h seq %0d cum %0d flags %h", cycle, link, flit[47:32], flit_seq(flit), cum, flit_flags(flit));
       end
 
-      // The fabric drops every flit while a link restarts. Data flits still
-      // count until the restart is known to be applied (2), and after that
-      // only acknowledgment-only flits may leave.
-      if (link_blocked[link] != 0 && !flit_is_ack_only(flit) && after_restart(link, flit)) begin
-        restart_link_models(link);
-        state = view[link];
+      if (flit_is_ack_only(flit)) begin
+        tx_ack_flits[link]++;
       end
+      else begin
+        tx_data_flits[link]++;
+        if (restart_due[link] >= 0) begin
+          restart_old_tx[link] = int'(cycle - restart_cycle[link]);
+        end
+      end
+
+      // every flit carries the lane's latest cumulative acknowledgment
+      check_cum(link, cum);
+
+      // The fabric drops every flit while a link restarts. Data flits are
+      // still judged, against whichever stream the pins show at the time.
       if (link_blocked[link] != 0) begin
         if (!flit_is_ack_only(flit)) begin
-          if (link_blocked[link] == 2) begin
-            efe_log::error($sformatf("link %0d: data flit %0d sent after the link restarted", link, flit_seq(flit)));
-          end
-          else begin
-            on_tx_data(link, flit);
-          end
+          on_tx_data(link, flit);
         end
         return;
       end
@@ -667,15 +746,6 @@ package efe_env_pkg;
           urgent_first[link] = 0;
         end
       end
-
-      // every flit carries the lane's latest cumulative acknowledgment
-      if (!seq_not_behind(cum, state.last_cum)) begin
-        efe_log::error($sformatf("link %0d: cumulative acknowledgment went back from %0d to %0d", link, state.last_cum, cum));
-      end
-      else if (seq_ahead(cum, seq_add(state.contiguous, -1))) begin
-        efe_log::error($sformatf("link %0d: acknowledges %0d, but flit %0d never arrived", link, cum, state.contiguous));
-      end
-      state.last_cum = cum;
 
       if (cum_deadline[link] != 0 && seq_not_behind(cum, cum_target[link]) && cum != 16'hFFFF) begin
         cum_deadline[link] = 0;
@@ -697,13 +767,112 @@ package efe_env_pkg;
       down[link].put(flit, cycle);
     endfunction
 
-    // an event taken on sched0_in after the RESTART_LINK packet
-    function bit after_restart(int link, flit_t flit);
-      event_t body;
+    // A flit may carry the old lane's acknowledgment until the restarted
+    // lane's reaches the pin.
+    function void check_cum(int link, int unsigned cum);
+      efe_link_view  state;
+      state = view[link];
+      if (cycle <= old_cum_until[link]) begin
+        if (seq_not_behind(cum, old_cum_low[link]) && !seq_ahead(cum, old_cum_high[link])) begin
+          old_cum_low[link]     = cum;
+          restart_old_cum[link] = int'(cycle - restart_cycle[link]);
+          return;
+        end
+        old_cum_until[link] = -1;
+      end
+      if (!seq_not_behind(cum, state.last_cum)) begin
+        efe_log::error($sformatf("link %0d: cumulative acknowledgment went back from %0d to %0d", link, state.last_cum, cum));
+      end
+      else if (seq_ahead(cum, seq_add(state.contiguous, -1))) begin
+        efe_log::error($sformatf("link %0d: acknowledges %0d, but flit %0d never arrived", link, cum, state.contiguous));
+      end
+      state.last_cum = cum;
+    endfunction
+
+    // restart of the engine's end, in the cycles the pins show it
+    function void apply_restarts();
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        if (restart_due[link] < 0) begin
+          continue;
+        end
+        if (cycle == restart_cycle[link] + RESTART_RX_PIN) begin
+          old_cum_low[link]   = view[link].last_cum;
+          old_cum_high[link]  = seq_add(view[link].contiguous, -1);
+          old_cum_until[link] = restart_cycle[link] + RESTART_CUM_PIN - 1;
+          view[link].restart_lane(cycle);
+        end
+        if (cycle == restart_due[link]) begin
+          view[link].restart_tx(cycle);
+          drop_held_events(link);
+          restart_due[link] = -1;
+        end
+      end
+      count_restart_drops();
+    endfunction
+
+    // A dropped event is counted when efe_tx looks it up, after every word
+    // ahead of it on its port, which can wait for another link.
+    function void count_restart_drops();
+      longint oldest [PORT_COUNT];
+      int     position;
+      if (uncounted_port.size() == 0) begin
+        return;
+      end
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        oldest[port] = -1;
+        for (int link = 0; link < LINK_COUNT; link++) begin
+          longint key;
+          longint place;
+          if (expect_link[port * LINK_COUNT + link].size() == 0) begin
+            continue;
+          end
+          key   = (longint'(port) << 40) | expect_link[port * LINK_COUNT + link].front();
+          place = port == 0 ? records[key].ordinal : records[key].cycle;
+          if (oldest[port] < 0 || place < oldest[port]) begin
+            oldest[port] = place;
+          end
+        end
+      end
+      position = 0;
+      while (position < uncounted_port.size()) begin
+        if (oldest[uncounted_port[position]] < 0 || oldest[uncounted_port[position]] > uncounted_place[position]) begin
+          counted[1].push(cycle);
+          uncounted_port.delete(position);
+          uncounted_place.delete(position);
+        end
+        else begin
+          position++;
+        end
+      end
+    endfunction
+
+    // held events dropped by a restart
+    function void drop_held_events(int link);
       longint key;
-      body = flit[159:48];
-      key  = (longint'(body[104]) << 40) | longint'(body[95:64]);
-      return body[111:108] == MARK_INGRESS[7:4] && body[104] == 1'b0 && records.exists(key) && records[key].ordinal > restart_ordinal[link];
+      while (expect_link[link].size() > 0) begin
+        key = expect_link[link].front();
+        if (records[key].ordinal > restart_ordinal[link]) begin
+          break;
+        end
+        void'(expect_link[link].pop());
+        uncounted_port.push_back(0);
+        uncounted_place.push_back(records[key].ordinal);
+        records.delete(key);
+        dropped_by_restart[key] = restart_cycle[link];
+        restart_drops[link]++;
+      end
+      while (expect_link[LINK_COUNT + link].size() > 0) begin
+        key = (longint'(1) << 40) | expect_link[LINK_COUNT + link].front();
+        if (records[key].cycle > restart_cycle[link] - RESTART_PORT1_BEFORE) begin
+          break;
+        end
+        void'(expect_link[LINK_COUNT + link].pop());
+        uncounted_port.push_back(1);
+        uncounted_place.push_back(records[key].cycle);
+        records.delete(key);
+        dropped_by_restart[key] = restart_cycle[link];
+        restart_drops[link]++;
+      end
     endfunction
 
     function void on_tx_ack_only(int link, flit_t flit);
@@ -762,6 +931,12 @@ package efe_env_pkg;
       int unsigned   seq;
       state = view[link];
       seq   = flit_seq(flit);
+
+      if (state.old_sent.exists(int'(seq)) && flit_same_data(flit, state.old_sent[int'(seq)])) begin
+        efe_log::error($sformatf("link %0d: flit %0d of the stream before the restart sent %0d cycles after the restart showed at the pins",
+                                 link, seq, cycle - state.old_until));
+        return;
+      end
 
       if (seq == state.next_seq) begin
         if (state.in_replay && state.checking && state.expected.size() > 0) begin
@@ -839,8 +1014,9 @@ package efe_env_pkg;
 
       // The timer needs replay_timeout cycles without progress. A restart
       // seen at the pins less than 16 cycles before the replay may still be
-      // on its way in while the replay is on its way out.
-      timeout = replay_timeout[link].least(cycle, emerged0);
+      // on its way in while the replay is on its way out, and so may a
+      // timeout written then.
+      timeout = replay_timeout[link].least(cycle, emerged_history[cycle % 16]);
       if (cycle - state.progress_before(cycle - 16) < timeout - 2) begin
         efe_log::error($sformatf("link %0d: replay after only %0d cycles without progress (replay_timeout %0d)", link,
                                  cycle - state.progress_before(cycle - 16), timeout));
@@ -850,7 +1026,7 @@ package efe_env_pkg;
       // first unacknowledged flit and every later one not flagged.
       state.checking = 0;
       state.expected.delete();
-      if (cycle - state.held_ack_cycle >= 32 && cycle - state.sack_cycle >= 32 && cycle - state.epoch_cycle >= 32) begin
+      if (cycle - state.held_ack_cycle >= 32 && cycle - state.sack_cycle >= 32 && cycle - state.tx_epoch_cycle >= 32) begin
         first       = seq_add(state.held_ack, 1);
         outstanding = int'(seq_diff(state.next_seq, first));
         for (int step_index = 1; step_index < outstanding; step_index++) begin
@@ -894,7 +1070,13 @@ package efe_env_pkg;
       id   = longint'(body[95:64]);
       key  = (longint'(port) << 40) | id;
       if (!records.exists(key)) begin
-        efe_log::error($sformatf("link %0d: flit %0d carries event %0d of port %0d, which was never taken or has already left", link, flit_seq(flit), id, port));
+        if (dropped_by_restart.exists(key)) begin
+          efe_log::error($sformatf("link %0d: flit %0d carries event %0d of port %0d, which the restart in cycle %0d dropped",
+                                   link, flit_seq(flit), id, port, dropped_by_restart[key]));
+        end
+        else begin
+          efe_log::error($sformatf("link %0d: flit %0d carries event %0d of port %0d, which was never taken or has already left", link, flit_seq(flit), id, port));
+        end
         return;
       end
       record = records[key];
@@ -1018,10 +1200,10 @@ package efe_env_pkg;
       read_pending  = 0;
       read_answered = cycle;
 
-      // a read taken while this one waited counts only if it came at most 2 cycles before
+      // a read taken while this one waited
       if (read_later) begin
         read_later = 0;
-        if (later_cycle >= cycle - 2) begin
+        if (later_cycle >= cycle - READ_OVERLAP) begin
           read_pending = 1;
           read_index   = later_index;
           read_cycle   = later_cycle;
@@ -1221,6 +1403,32 @@ package efe_env_pkg;
           in_data[port]  = {random.wide(), random.wide()};
         end
       end
+      watch_restart_wait();
+    endfunction
+
+    // A word taken in place of an earlier waiting RESTART_LINK can fill the
+    // spare queue entry and lift the ready bound, so only tests that rule
+    // this out check it.
+    function void watch_restart_wait();
+      bit waiting;
+      waiting = in_valid[0] && in_data[0][127:112] == TAG_CONFIG && in_data[0][111:104] == CMD_RESTART_LINK;
+      if (!waiting) begin
+        restart_wait_from = -1;
+        return;
+      end
+      if (in_ready[0]) begin
+        if (restart_wait_from >= 0 && cycle - restart_wait_from > restart_wait_worst) begin
+          restart_wait_worst = int'(cycle - restart_wait_from);
+        end
+        restart_wait_from = -1;
+        return;
+      end
+      if (restart_wait_from < 0) begin
+        restart_wait_from = cycle;
+      end
+      if (restart_ready_check && cycle - restart_wait_from == RESTART_READY_LIMIT) begin
+        efe_log::error($sformatf("sched0_in: RESTART_LINK waits from cycle %0d, and ready is still low in cycle %0d", restart_wait_from, cycle));
+      end
     endfunction
 
     function void on_ingress(int port, word_t word);
@@ -1303,6 +1511,9 @@ package efe_env_pkg;
         record.link          = link;
         record.first_version = start;
       end
+      if (port == 1 && cycle <= restart_cycle[record.link] + RESTART_PORT1_AFTER) begin
+        efe_log::error($sformatf("bench: sched1_in event %0d of link %0d taken %0d cycles after its restart", record.id, record.link, cycle - restart_cycle[record.link]));
+      end
       records[(longint'(port) << 40) | record.id] = record;
       expect_link[port * LINK_COUNT + record.link].push(record.id);
     endfunction
@@ -1355,8 +1566,20 @@ package efe_env_pkg;
         end
         CMD_RESTART_LINK: begin
           accepted = index < LINK_COUNT;
+          if (accepted && restart_due[index] >= 0) begin
+            efe_log::error($sformatf("bench: link %0d restarted again before its last restart showed at the pins", index));
+          end
           if (accepted) begin
             restart_ordinal[index] = ordinal;
+            restart_cycle[index]   = cycle;
+            restart_due[index]     = cycle + RESTART_TX_PIN;
+            for (int position = 0; position < expect_link[LINK_COUNT + index].size(); position++) begin
+              longint key;
+              key = (longint'(1) << 40) | expect_link[LINK_COUNT + index].at(position);
+              if (records[key].cycle > cycle - RESTART_PORT1_BEFORE) begin
+                efe_log::error($sformatf("bench: sched1_in event %0d of link %0d taken %0d cycles before its restart", records[key].id, index, cycle - records[key].cycle));
+              end
+            end
           end
           if (accepted && link_blocked[index] == 0) begin
             efe_log::error($sformatf("bench: link %0d restarted without being blocked", index));
@@ -1501,12 +1724,14 @@ package efe_env_pkg;
       end
     endfunction
 
-    // restart of one link by RESTART_LINK, both ends
+    // restart of the peer's end, after the fabric has drained
     function void restart_link_models(int link);
+      if (restart_due[link] >= 0) begin
+        efe_log::error($sformatf("bench: the peer of link %0d restarted before the engine's restart showed at the pins", link));
+      end
       peer_epoch++;
       peer[link].restart(peer_epoch);
       peer_replays[link] = 0;
-      view[link].restart(cycle);
       up[link].clear();
       down[link].clear();
       link_blocked[link] = 0;

@@ -77,6 +77,10 @@ module marietta_efe_tb;
   // Run settings
   // ===========================================================================
   efe_env   env;
+  string    test_list;
+  string    seed_list;
+  string    tests [$];
+  string    seeds [$];
   string    test_name;
   int       seed;
   int       sack_window;
@@ -148,6 +152,19 @@ module marietta_efe_tb;
   task automatic cycles(int count);
     repeat (count) tick();
   endtask
+
+  // comma-separated plusarg values
+  function automatic void split_list(string text, ref string parts[$]);
+    int from;
+    parts.delete();
+    from = 0;
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position == text.len() || text[position] == ",") begin
+        parts.push_back(text.substr(from, position - 1));
+        from = position + 1;
+      end
+    end
+  endfunction
 
   // ===========================================================================
   // Common steps
@@ -1136,14 +1153,25 @@ module marietta_efe_tb;
         end
       end
 
-      // The restart of efe_tx's part is known once a later sched0_in event
-      // has left, or with the first flit of an event taken after the packet.
-      // In the second round the link is out of transmit credits across the
-      // restart and events wait behind the packet.
+      // The peer restarts once the fabric has drained. In the second round
+      // the link is out of transmit credits across the restart, so events
+      // wait before the packet, to be dropped, and behind it, to start the
+      // new sequence.
       env.link_blocked[target] = 1;
       env.peer[target].silent  = 1;
       if (round == 1) begin
+        longint last;
         env.tx_control[target].hold = 1;
+        last = env.send_event(1, target);
+        last = env.send_event(1, target);
+        start = env.cycle;
+        while (!env.records.exists((longint'(1) << 40) | last) && env.cycle - start < 200) begin
+          tick();
+        end
+        cycles(RESTART_PORT1_BEFORE);
+        for (int index = 0; index < 4; index++) begin
+          void'(env.send_event(0, target));
+        end
       end
       env.send_config(CMD_RESTART_LINK, target, 0);
       if (round == 1) begin
@@ -1155,15 +1183,17 @@ module marietta_efe_tb;
         env.tx_control[target].hold = 0;
       end
       sync0(0);
-      if (env.link_blocked[target] != 0) begin
-        env.link_blocked[target] = 2;
-        cycles(64);
-        env.down[target].cut = 0;
-        env.restart_link_models(target);
+      cycles(64);
+      if (round == 1) begin
+        if (env.expect_link[target].size() != 0 || env.view[target].next_seq != 6) begin
+          efe_log::error($sformatf("link %0d: %0d of the 6 events behind the restart packet sent, %0d still wait",
+                                   target, env.view[target].next_seq, env.expect_link[target].size()));
+        end
+        efe_log::note($sformatf("link %0d: events behind the restart packet sent as flits 0 to 5, %0d of the 6 before it dropped",
+                                target, env.restart_drops[target]));
       end
-      else if (round == 1) begin
-        efe_log::note($sformatf("link %0d: events taken behind the restart packet started the new sequence", target));
-      end
+      env.down[target].cut = 0;
+      env.restart_link_models(target);
       replay_after_restart(target);
       fabric(target, 8, 32, 0, 10);
       env.send_config(CMD_REPLAY_TIMEOUT, target, 1024);
@@ -1210,6 +1240,471 @@ module marietta_efe_tb;
     else if (env.view[link].replays_checked - checked != 1) begin
       efe_log::error($sformatf("link %0d: %0d replays checked after the restart, 1 expected", link, env.view[link].replays_checked - checked));
     end
+  endtask
+
+  // ===========================================================================
+  // Link restarts against links that cannot send
+  // ===========================================================================
+  // reset with nothing offered after it
+  task automatic fresh_reset();
+    env.start_reset(12, 0);
+    wait_reset();
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      fabric(link, 6, 0, 0, 0);
+    end
+  endtask
+
+  task automatic wait_ingress(int limit);
+    longint start;
+    start = env.cycle;
+    while ((env.ingress[0].size() > 0 || env.ingress[1].size() > 0) && env.cycle - start < limit) begin
+      tick();
+    end
+  endtask
+
+  // transfer cycle of the next RESTART_LINK, or -1
+  task automatic wait_restart(int link, int limit, output longint taken);
+    longint start;
+    longint previous;
+    previous = env.restart_cycle[link];
+    start    = env.cycle;
+    while (env.restart_cycle[link] == previous && env.cycle - start < limit) begin
+      tick();
+    end
+    taken = env.restart_cycle[link] == previous ? -1 : env.restart_cycle[link];
+    if (taken < 0) begin
+      efe_log::error($sformatf("sched0_in: the RESTART_LINK of link %0d was not taken within %0d cycles", link, limit));
+    end
+  endtask
+
+  // until the link's events have left
+  task automatic wait_link_sent(int link, int limit);
+    longint start;
+    start = env.cycle;
+    while ((env.expect_link[link].size() > 0 || env.expect_link[LINK_COUNT + link].size() > 0 || env.ingress[0].size() > 0)
+           && env.cycle - start < limit) begin
+      tick();
+    end
+  endtask
+
+  // flit of link 3's peer, placed by the test
+  function automatic flit_t probe_flit(int unsigned seq);
+    event_t body;
+    body[111:104] = MARK_PEER | 8'd3;
+    body[103:96]  = 8'hEE;
+    body[95:64]   = 32'hE000 + seq;
+    body[63:0]    = env.random.wide();
+    return flit_make(body, 16'h0333, seq, 16'hFFFF);
+  endfunction
+
+  // Link 2's peer is silent, as an engine held in reset, and credit_limit 4
+  // lets four events leave. The rest wait at the head of sched0_in until
+  // the restart drops them.
+  task automatic stuck_silent_peer(int events, int behind);
+    longint      restart;
+    longint      start;
+    longint      flits;
+    int          held;
+    held = events - 4;
+    env.restart_ready_check = 1;
+    env.send_config(CMD_FLOW_WRITE, 2, flow_value(16'h0222, 2, 0, 1));
+    env.send_config(CMD_FLOW_WRITE, 0, flow_value(16'h0100, 0, 0, 1));
+    env.send_config(CMD_CREDIT_LIMIT, 2, 4);
+    wait_ingress(100);
+    cycles(20);
+
+    env.link_blocked[2] = 1;
+    env.peer[2].silent  = 1;
+    for (int index = 0; index < events; index++) begin
+      void'(env.send_event(0, 2));
+    end
+    start = env.cycle;
+    while (env.ingress[0].size() > 0 && env.cycle - start < 200) begin
+      tick();
+    end
+    cycles(60);
+    if (env.view[2].next_seq != 4 || env.expect_link[2].size() != held || env.ingress[0].size() != 0) begin
+      efe_log::error($sformatf("link 2: %0d of %0d events sent, %0d taken and waiting, 4 and %0d expected",
+                               env.view[2].next_seq, events, env.expect_link[2].size(), held));
+    end
+
+    env.restart_wait_worst = -1;
+    env.send_config(CMD_RESTART_LINK, 2, 0);
+    for (int index = 0; index < behind; index++) begin
+      void'(env.send_event(0, 0));
+    end
+    wait_restart(2, 2000, restart);
+    if (restart < 0) begin
+      return;
+    end
+    if (env.restart_wait_worst >= 0) begin
+      efe_log::note($sformatf("link 2: RESTART_LINK behind %0d held events taken in cycle %0d, %0d cycles after it first waited with ready low",
+                              held, restart, env.restart_wait_worst));
+    end
+    else if (held > 8) begin
+      efe_log::error($sformatf("link 2: RESTART_LINK behind %0d held events taken in cycle %0d without waiting for a full queue", held, restart));
+    end
+    else begin
+      efe_log::note($sformatf("link 2: RESTART_LINK behind %0d held events taken in cycle %0d without waiting", held, restart));
+    end
+
+    // held events dropped
+    wait_link_sent(0, 1000);
+    if (env.expect_link[0].size() != 0 || env.view[0].next_seq != behind) begin
+      efe_log::error($sformatf("link 0: %0d of the %0d events behind the restart packet sent", env.view[0].next_seq, behind));
+    end
+    if (env.restart_drops[2] != held || env.expect_link[2].size() != 0) begin
+      efe_log::error($sformatf("link 2: %0d held events dropped by the restart and %0d still wait, %0d and 0 expected",
+                               env.restart_drops[2], env.expect_link[2].size(), held));
+    end
+
+    // The old stream would be replayed within 1024 cycles.
+    while (env.cycle < restart + RESTART_TX_PIN) begin
+      tick();
+    end
+    flits = env.tx_data_flits[2];
+    cycles(1100);
+    if (env.tx_data_flits[2] != flits) begin
+      efe_log::error($sformatf("link 2: %0d data flits sent in the 1100 cycles after the restart", env.tx_data_flits[2] - flits));
+    end
+
+    // peer out of reset
+    env.restart_link_models(2);
+    void'(env.send_event(0, 2));
+    wait_link_sent(2, 500);
+    if (env.view[2].next_seq != 1) begin
+      efe_log::error($sformatf("link 2: %0d flits sent on the restarted link, flit 0 alone expected", env.view[2].next_seq));
+    end
+    wait_until_quiet(2, 2000);
+    read_counter(1);
+  endtask
+
+  // Link 2 replays two flits its peer never acknowledges, while four link-0
+  // events wait at the head of sched0_in for link 0's stalled peer.
+  task automatic stuck_stalled_link();
+    longint      restart;
+    longint      start;
+    longint      flits;
+    int          replays;
+    env.send_config(CMD_FLOW_WRITE, 0, flow_value(16'h0100, 0, 0, 1));
+    env.send_config(CMD_FLOW_WRITE, 2, flow_value(16'h0222, 2, 0, 1));
+    env.send_config(CMD_CREDIT_LIMIT, 0, 4);
+    env.send_config(CMD_REPLAY_TIMEOUT, 2, 50);
+    wait_ingress(100);
+    cycles(20);
+
+    // Lane 2 releases three events first, so that its restart can be seen.
+    env.peer[2].rate   = 1000;
+    env.peer[2].budget = 3;
+    wait_until_quiet(2, 500);
+
+    env.link_blocked[2] = 1;
+    env.peer[2].silent  = 1;
+    void'(env.send_event(0, 2));
+    void'(env.send_event(0, 2));
+    wait_link_sent(2, 200);
+    env.peer[0].stall = 1;
+    for (int index = 0; index < 8; index++) begin
+      void'(env.send_event(0, 0));
+    end
+    wait_ingress(200);
+    cycles(200);
+    if (env.view[2].next_seq != 2 || env.view[0].next_seq != 4 || env.expect_link[0].size() != 4) begin
+      efe_log::error($sformatf("links 2 and 0: %0d and %0d flits sent with %0d link-0 events waiting, 2, 4 and 4 expected",
+                               env.view[2].next_seq, env.view[0].next_seq, env.expect_link[0].size()));
+    end
+    if (env.view[2].replays == 0) begin
+      efe_log::error("link 2: no replay of its unacknowledged flits before the restart");
+    end
+
+    env.send_config(CMD_RESTART_LINK, 2, 0);
+    wait_restart(2, 200, restart);
+    if (restart < 0) begin
+      return;
+    end
+    while (env.cycle < restart + RESTART_TX_PIN) begin
+      tick();
+    end
+    flits   = env.tx_data_flits[2];
+    replays = env.view[2].replays;
+    cycles(1500);
+    if (env.tx_data_flits[2] != flits || env.view[2].replays != replays) begin
+      efe_log::error($sformatf("link 2: %0d data flits and %0d replays in the 1500 cycles after the restart, none expected",
+                               env.tx_data_flits[2] - flits, env.view[2].replays - replays));
+    end
+    if (env.expect_link[0].size() != 4) begin
+      efe_log::error($sformatf("link 0: %0d events waiting while its peer holds its acknowledgments, 4 expected", env.expect_link[0].size()));
+    end
+
+    // A lane still at head 3 would drop the peer's new flits 0 and 1.
+    env.restart_link_models(2);
+    env.peer[2].rate   = 1000;
+    env.peer[2].budget = 2;
+    wait_until_quiet(2, 1000);
+
+    env.peer[0].stall = 0;
+    wait_link_sent(0, 1000);
+    if (env.expect_link[0].size() != 0) begin
+      efe_log::error($sformatf("link 0: %0d events still wait after its peer acknowledged again", env.expect_link[0].size()));
+    end
+    drain(3000);
+    read_counter(1);
+    read_counter(8);
+  endtask
+
+  // Link-2 events held behind link 0's stalled events are dropped and
+  // counted only when the lookup reaches them, after link 0 moves again.
+  task automatic stuck_behind_stall();
+    longint      restart;
+    env.send_config(CMD_FLOW_WRITE, 0, flow_value(16'h0100, 0, 0, 1));
+    env.send_config(CMD_FLOW_WRITE, 2, flow_value(16'h0222, 2, 0, 1));
+    env.send_config(CMD_CREDIT_LIMIT, 0, 4);
+    wait_ingress(100);
+    cycles(20);
+
+    env.link_blocked[2] = 1;
+    env.peer[2].silent  = 1;
+    env.peer[0].stall   = 1;
+    for (int index = 0; index < 8; index++) begin
+      void'(env.send_event(0, 0));
+    end
+    for (int index = 0; index < 3; index++) begin
+      void'(env.send_event(0, 2));
+    end
+    wait_ingress(200);
+    cycles(100);
+    if (env.view[0].next_seq != 4 || env.expect_link[0].size() != 4 || env.expect_link[2].size() != 3) begin
+      efe_log::error($sformatf("links 0 and 2: %0d link-0 flits sent, %0d and %0d events waiting, 4, 4 and 3 expected",
+                               env.view[0].next_seq, env.expect_link[0].size(), env.expect_link[2].size()));
+    end
+
+    env.send_config(CMD_RESTART_LINK, 2, 0);
+    void'(env.send_event(0, 2));
+    wait_restart(2, 200, restart);
+    if (restart < 0) begin
+      return;
+    end
+    read_counter(1);
+
+    env.peer[0].stall = 0;
+    wait_link_sent(0, 1000);
+    cycles(100);
+    if (env.restart_drops[2] != 3 || env.view[2].next_seq != 1) begin
+      efe_log::error($sformatf("link 2: %0d held events dropped and %0d flits of the new stream sent, 3 and 1 expected",
+                               env.restart_drops[2], env.view[2].next_seq));
+    end
+
+    // peer out of reset
+    env.restart_link_models(2);
+    drain(3000);
+    read_counter(1);
+  endtask
+
+  // Two restarts of other links, back to back, while the queue is full of
+  // events for link 0's stalled peer. A restart that took a queue entry
+  // would leave the second one waiting until link 0 moves.
+  task automatic stuck_two_restarts();
+    longint      restart;
+    env.restart_ready_check = 1;
+    env.send_config(CMD_FLOW_WRITE, 0, flow_value(16'h0100, 0, 0, 1));
+    env.send_config(CMD_CREDIT_LIMIT, 0, 4);
+    wait_ingress(100);
+    cycles(20);
+
+    env.peer[0].stall = 1;
+    for (int index = 0; index < 14; index++) begin
+      void'(env.send_event(0, 0));
+    end
+    cycles(200);
+    if (env.view[0].next_seq != 4 || env.expect_link[0].size() != 10 || env.ingress[0].size() != 0) begin
+      efe_log::error($sformatf("link 0: %0d flits sent and %0d events taken and waiting, 4 and 10 expected",
+                               env.view[0].next_seq, env.expect_link[0].size()));
+    end
+
+    for (int link = 1; link < LINK_COUNT; link += 2) begin
+      env.link_blocked[link] = 1;
+      env.peer[link].silent  = 1;
+    end
+    env.restart_wait_worst = -1;
+    env.send_config(CMD_RESTART_LINK, 1, 0);
+    env.send_config(CMD_RESTART_LINK, 3, 0);
+    wait_restart(1, 100, restart);
+    wait_restart(3, 100, restart);
+    efe_log::note($sformatf("links 1 and 3: RESTART_LINK taken at most %0d cycles after it first waited with ready low", env.restart_wait_worst));
+    if (env.expect_link[0].size() != 10) begin
+      efe_log::error($sformatf("link 0: %0d events waiting across the restarts of links 1 and 3, 10 expected", env.expect_link[0].size()));
+    end
+
+    cycles(20);
+    for (int link = 1; link < LINK_COUNT; link += 2) begin
+      env.restart_link_models(link);
+    end
+    env.peer[0].stall = 0;
+    drain(3000);
+    read_counter(1);
+  endtask
+
+  // Link 1 replays 200 flits back to back across its restart, so that the
+  // last old flit marks where the transmitter stops. Lane 3 is at head 5
+  // when it restarts, and a flit 0 that follows the packet by the restart's
+  // receive delay must be released.
+  task automatic stuck_restart_edges();
+    longint      restart;
+    longint      start;
+    flit_t       first;
+    env.send_config(CMD_FLOW_WRITE, 1, flow_value(16'h0111, 1, 0, 1));
+    env.send_config(CMD_TX_CREDIT_LIMIT, 1, 255);
+    env.send_config(CMD_REPLAY_TIMEOUT, 1, 256);
+    wait_ingress(100);
+    env.peer[1].rate   = 1000;
+    env.peer[1].budget = 5;
+    env.peer[3].rate   = 1000;
+    env.peer[3].budget = 5;
+    wait_until_quiet(1, 500);
+    wait_until_quiet(3, 500);
+
+    env.link_blocked[1] = 1;
+    env.peer[1].silent  = 1;
+    for (int index = 0; index < 200; index++) begin
+      void'(env.send_event(0, 1));
+    end
+    start = env.cycle;
+    while ((env.view[1].next_seq != 200 || env.view[1].resent < 50) && env.cycle - start < 1000) begin
+      tick();
+    end
+    env.send_config(CMD_RESTART_LINK, 1, 0);
+    for (int index = 0; index < 8; index++) begin
+      void'(env.send_event(0, 1));
+    end
+    wait_restart(1, 100, restart);
+    cycles(20);
+    if (restart >= 0) begin
+      if (env.restart_old_tx[1] < 0) begin
+        efe_log::error("link 1: the replay was not running when the restart came");
+      end
+      efe_log::note($sformatf("link 1: last flit of the old stream on link1_tx in cycle t + %0d of the RESTART_LINK's transfer in cycle t, of the acknowledgment of the old lane in t + %0d",
+                              env.restart_old_tx[1], env.restart_old_cum[1]));
+    end
+
+    env.link_blocked[3] = 1;
+    env.peer[3].silent  = 1;
+    cycles(20);
+    first = probe_flit(0);
+    env.send_config(CMD_RESTART_LINK, 3, 0);
+    wait_restart(3, 100, restart);
+    if (restart >= 0) begin
+      cycles(RESTART_RX_PIN - 1);
+      env.rx_control[3].enqueue(first);
+      env.expect_egress[3].push({first[47:32], first[159:48]});
+      cycles(40);
+      if (env.expect_egress[3].size() != 0) begin
+        efe_log::error($sformatf("lane 3: flit 0 on the pin %0d cycles after the restart packet was not released", RESTART_RX_PIN));
+      end
+    end
+
+    // lane 3 back to head 0 for its peer
+    env.send_config(CMD_RESTART_LINK, 3, 0);
+    wait_restart(3, 100, restart);
+    cycles(20);
+    env.restart_link_models(1);
+    env.restart_link_models(3);
+    drain(3000);
+    read_counter(1);
+    read_counter(5);
+  endtask
+
+  task automatic test_stuck();
+    stuck_silent_peer(12, 10);
+    fresh_reset();
+    stuck_silent_peer(14, 3);
+    fresh_reset();
+    stuck_stalled_link();
+    fresh_reset();
+    stuck_behind_stall();
+    fresh_reset();
+    stuck_two_restarts();
+    fresh_reset();
+    stuck_restart_edges();
+  endtask
+
+  // ack_interval lowered under the blocked count of lane 2's head
+  task automatic test_interval();
+    longint  urgent [$];
+    longint  start;
+    longint  seen;
+    longint  written;
+    env.send_config(CMD_ACK_INTERVAL, 2, 3000);
+    wait_ingress(100);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      fabric(link, 6, 0, 0, 0);
+    end
+    env.scheduler[0].hold      = 1;
+    env.scheduler[1].hold      = 1;
+    env.peer[2].replay_timeout = 1000000;
+    env.peer[2].rate           = 1000;
+    env.peer[2].budget         = 48;
+    cycles(300);
+    if (env.scheduler[0].in_use + env.scheduler[1].in_use != 32) begin
+      efe_log::error($sformatf("egress: %0d credits in use while lane 2 waits, 32 expected", env.scheduler[0].in_use + env.scheduler[1].in_use));
+    end
+
+    // repeats at 3000
+    seen  = env.tx_ack_flits[2];
+    start = env.cycle;
+    while (urgent.size() < 3 && env.cycle - start < 10000) begin
+      tick();
+      if (env.tx_ack_flits[2] != seen) begin
+        seen = env.tx_ack_flits[2];
+        urgent.push_back(env.cycle);
+      end
+    end
+    if (urgent.size() < 3) begin
+      efe_log::error($sformatf("link 2: %0d acknowledgment-only flits of the blocked head in 10000 cycles, 3 expected", urgent.size()));
+      return;
+    end
+    for (int index = 1; index < urgent.size(); index++) begin
+      if (urgent[index] - urgent[index - 1] != 3000) begin
+        efe_log::error($sformatf("link 2: blocked head acknowledged %0d cycles after the last time, ack_interval 3000", urgent[index] - urgent[index - 1]));
+      end
+    end
+
+    // lowered to 50
+    while (env.cycle < urgent[urgent.size() - 1] + 1000) begin
+      tick();
+    end
+    env.send_config(CMD_ACK_INTERVAL, 2, 50);
+    wait_ingress(20);
+    written = env.ack_interval[2].cycles[env.ack_interval[2].cycles.size() - 1];
+    urgent.delete();
+    start = env.cycle;
+    while (urgent.size() < 6 && env.cycle - start < 1000) begin
+      tick();
+      if (env.tx_ack_flits[2] != seen) begin
+        seen = env.tx_ack_flits[2];
+        urgent.push_back(env.cycle);
+      end
+    end
+    if (urgent.size() == 0 || urgent[0] > written + INTERVAL_PIN_LIMIT) begin
+      efe_log::error($sformatf("link 2: ACK_INTERVAL 50 taken in cycle %0d, the count past it not acknowledged by cycle %0d",
+                               written, written + INTERVAL_PIN_LIMIT));
+    end
+    else begin
+      efe_log::note($sformatf("link 2: ACK_INTERVAL 50 taken in cycle %0d, blocked head acknowledged in cycle %0d", written, urgent[0]));
+    end
+    for (int index = 1; index < urgent.size(); index++) begin
+      if (urgent[index] - urgent[index - 1] != 50) begin
+        efe_log::error($sformatf("link 2: blocked head acknowledged %0d cycles after the last time, ack_interval 50", urgent[index] - urgent[index - 1]));
+      end
+    end
+    if (urgent.size() < 6) begin
+      efe_log::error($sformatf("link 2: %0d acknowledgment-only flits in the 1000 cycles after ACK_INTERVAL 50, at least 6 expected", urgent.size()));
+    end
+
+    env.scheduler[0].hold      = 0;
+    env.scheduler[1].hold      = 0;
+    env.peer[2].replay_timeout = 1024;
+    drain(3000);
+    read_counters();
   endtask
 
   // egress stall of several replay periods, single-entry queues and the
@@ -1462,11 +1957,11 @@ module marietta_efe_tb;
       out_credit[port] = 1'b0;
     end
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "inorder";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "inorder";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if (!$value$plusargs("seed=%s", seed_list)) begin
+      seed_list = "1";
     end
     if (!$value$plusargs("sack=%d", sack_window)) begin
       sack_window = 64;
@@ -1474,42 +1969,56 @@ module marietta_efe_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.111;
     end
+    split_list(test_list, tests);
+    split_list(seed_list, seeds);
     cycle_limit = 200000;
-    env = new(longint'(seed));
-    if (!$value$plusargs("trace=%d", env.trace_link)) begin
-      env.trace_link = -1;
-    end
     low_ps  = int'(period_ns * 1000.0);
     high_ps = low_ps / 2;
     low_ps  = low_ps - high_ps;
 
-    // power-on reset
-    env.start_reset(12, 0);
-    wait_reset();
+    // A run may hold several tests, because the sign-off command allows
+    // twelve runs. Each test gets new models, its seed and a reset.
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      seed      = index < seeds.size() ? seeds[index].atoi() : seeds[seeds.size() - 1].atoi() + index;
+      env       = new(longint'(seed));
+      if (!$value$plusargs("trace=%d", env.trace_link)) begin
+        env.trace_link = -1;
+      end
+      if (tests.size() > 1) begin
+        efe_log::note($sformatf("test %s, seed %0d", test_name, seed));
+      end
 
-    case (test_name)
-      "inorder":  test_inorder();
-      "disorder": test_disorder();
-      "loss":     test_loss();
-      "sack":     test_sack();
-      "config":   test_config();
-      "reset":    test_reset();
-      "restart":  test_restart();
-      "stall":    test_stall();
-      "ingress":  test_ingress();
-      "twolane":  test_twolane();
-      "workload": test_workload();
-      default:    efe_log::error($sformatf("unknown test %s", test_name));
-    endcase
+      // power-on reset
+      env.start_reset(12, 0);
+      wait_reset();
 
-    if (!env.drained()) begin
-      env.report_leftovers();
-    end
-    efe_log::note($sformatf("%0d events delivered on egress, %0d ingress events sent on links, %0d cycles",
-                            env.egress_events, env.link_events[0] + env.link_events[1] + env.link_events[2] + env.link_events[3], env.cycle));
-    env.report_links();
-    if (env.ack_probe_worst > 0) begin
-      efe_log::note($sformatf("release to acknowledgment: at most %0d cycles from the flit's cycle", env.ack_probe_worst));
+      case (test_name)
+        "inorder":  test_inorder();
+        "disorder": test_disorder();
+        "loss":     test_loss();
+        "sack":     test_sack();
+        "config":   test_config();
+        "reset":    test_reset();
+        "restart":  test_restart();
+        "stuck":    test_stuck();
+        "stall":    test_stall();
+        "interval": test_interval();
+        "ingress":  test_ingress();
+        "twolane":  test_twolane();
+        "workload": test_workload();
+        default:    efe_log::error($sformatf("unknown test %s", test_name));
+      endcase
+
+      if (!env.drained()) begin
+        env.report_leftovers();
+      end
+      efe_log::note($sformatf("%0d events delivered on egress, %0d ingress events sent on links, %0d cycles",
+                              env.egress_events, env.link_events[0] + env.link_events[1] + env.link_events[2] + env.link_events[3], env.cycle));
+      env.report_links();
+      if (env.ack_probe_worst > 0) begin
+        efe_log::note($sformatf("release to acknowledgment: at most %0d cycles from the flit's cycle", env.ack_probe_worst));
+      end
     end
     if (efe_log::errors == 0) begin
       $display("BENCH PASS");
