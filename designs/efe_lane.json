@@ -58,8 +58,8 @@
       "+test=sack +sack=128 +seed=5",
       "+test=config +seed=6",
       "+test=reset +seed=7",
-      "+test=restart +seed=8",
-      "+test=stall +seed=9",
+      "+test=restart,stuck +seed=8,13",
+      "+test=stall,interval +seed=9,14",
       "+test=ingress +seed=10",
       "+test=twolane +seed=11",
       "+test=workload +seed=12"

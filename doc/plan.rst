@@ -963,7 +963,9 @@ covers.
    ``test=stall``                egress stall without replay, single events in empty queues,     R1, R11           passes
                                  egress credit loop
    ``test=interval``             ``ACK_INTERVAL`` lowered below a lane's count of blocked        H2                passes
-                                 cycles (in the run of ``test=stall``)
+                                 cycles, exact repeat periods at 63, 65 and 3000, the first
+                                 repeat of a head blocked again after one release (in the run
+                                 of ``test=stall``)
    ``test=ingress``              both ingress ports on one link, a link out of peer credits      R2                passes
    ``test=twolane``              two lanes at one event per cycle each                           R1                passes
    ``test=workload``             four links, 200-slot disorder, stated fabric round trip         R3                passes

@@ -35,6 +35,13 @@ package efe_env_pkg;
   // once, and the urgent flit then takes the release-to-pin path.
   localparam int INTERVAL_PIN_LIMIT   = 11;
 
+  // Blocked head after a release grant in cycle g. The grant is on linkI_tx
+  // as the new cumulative acknowledgment in cycle g + 6 (table 10), and a
+  // next head that is already held is blocked from g + 1. The lane's
+  // ack_req and ack_urgent both reach linkI_tx 4 cycles after they rise.
+  localparam int GRANT_ACK_PIN        = 6;
+  localparam int LANE_ACK_PIN         = 4;
+
   // ready for a waiting RESTART_LINK, from its first cycle
   localparam int RESTART_READY_LIMIT  = 6;
 

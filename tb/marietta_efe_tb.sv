@@ -1627,11 +1627,97 @@ module marietta_efe_tb;
     stuck_restart_edges();
   endtask
 
-  // ack_interval lowered under the blocked count of lane 2's head
+  // ===========================================================================
+  // Blocked head repeats
+  // ===========================================================================
+  // pin cycles of the next acknowledgment-only flits on the link
+  task automatic collect_ack_only(int link, int count, int limit, ref longint found[$]);
+    longint seen;
+    longint start;
+    found.delete();
+    seen  = env.tx_ack_flits[link];
+    start = env.cycle;
+    while (found.size() < count && env.cycle - start < limit) begin
+      tick();
+      if (env.tx_ack_flits[link] != seen) begin
+        seen = env.tx_ack_flits[link];
+        found.push_back(env.cycle);
+      end
+    end
+  endtask
+
+  function automatic void check_repeat_gaps(int link, int interval, longint found[$]);
+    for (int index = 1; index < found.size(); index++) begin
+      if (found[index] - found[index - 1] != interval) begin
+        efe_log::error($sformatf("link %0d: blocked head acknowledged %0d cycles after the last time, ack_interval %0d",
+                                 link, found[index] - found[index - 1], interval));
+      end
+    end
+  endfunction
+
+  // period of the repeats once a new ack_interval has settled
+  task automatic check_repeat_period(int link, int interval, int count);
+    longint found [$];
+    env.send_config(CMD_ACK_INTERVAL, link, interval);
+    wait_ingress(20);
+    cycles(INTERVAL_PIN_LIMIT);
+    collect_ack_only(link, count + 1, (count + 2) * interval, found);
+    if (found.size() < count + 1) begin
+      efe_log::error($sformatf("link %0d: %0d acknowledgment-only flits of the blocked head in %0d cycles, %0d expected",
+                               link, found.size(), (count + 2) * interval, count + 1));
+    end
+    check_repeat_gaps(link, interval, found);
+  endtask
+
+  // One egress credit frees one entry of the full release queue, so the
+  // head is released and the next one, already held, is blocked again. The
+  // check is placed halfway between two repeats, where a count that was not
+  // cleared by the release is furthest from zero.
+  task automatic check_blocked_again(int link, int interval);
+    longint      found [$];
+    longint      start;
+    longint      released;
+    longint      blocked;
+    longint      due;
+    int unsigned cum;
+    collect_ack_only(link, 1, interval + INTERVAL_PIN_LIMIT, found);
+    cycles(interval / 2);
+
+    cum      = env.view[link].last_cum;
+    released = -1;
+    start    = env.cycle;
+    env.scheduler[0].force_pulse = 1;
+    while (released < 0 && env.cycle - start < 100) begin
+      tick();
+      if (env.view[link].last_cum != cum) begin
+        released = env.cycle;
+      end
+    end
+    if (released < 0) begin
+      efe_log::error($sformatf("link %0d: no acknowledgment of a release within 100 cycles of an egress credit", link));
+      return;
+    end
+    if (env.view[link].last_cum != seq_add(cum, 1)) begin
+      efe_log::error($sformatf("link %0d: one egress credit moved the acknowledgment from %0d to %0d", link, cum, env.view[link].last_cum));
+    end
+
+    blocked = released - GRANT_ACK_PIN + 1;
+    due     = blocked + interval + LANE_ACK_PIN;
+    collect_ack_only(link, 2, 2 * interval + INTERVAL_PIN_LIMIT, found);
+    if (found.size() == 0 || found[0] != due) begin
+      efe_log::error($sformatf("link %0d: head blocked again in cycle %0d, first repeat on the pin in cycle %0d, %0d expected at ack_interval %0d",
+                               link, blocked, found.size() == 0 ? -1 : found[0], due, interval));
+    end
+    else begin
+      efe_log::note($sformatf("link %0d: head blocked again in cycle %0d, first repeat on the pin in cycle %0d", link, blocked, found[0]));
+    end
+    check_repeat_gaps(link, interval, found);
+  endtask
+
+  // ack_interval lowered under the blocked count of lane 2's head, periods
+  // either side of 64, and the head blocked again after a release
   task automatic test_interval();
     longint  urgent [$];
-    longint  start;
-    longint  seen;
     longint  written;
     env.send_config(CMD_ACK_INTERVAL, 2, 3000);
     wait_ingress(100);
@@ -1649,24 +1735,12 @@ module marietta_efe_tb;
     end
 
     // repeats at 3000
-    seen  = env.tx_ack_flits[2];
-    start = env.cycle;
-    while (urgent.size() < 3 && env.cycle - start < 10000) begin
-      tick();
-      if (env.tx_ack_flits[2] != seen) begin
-        seen = env.tx_ack_flits[2];
-        urgent.push_back(env.cycle);
-      end
-    end
+    collect_ack_only(2, 3, 10000, urgent);
     if (urgent.size() < 3) begin
       efe_log::error($sformatf("link 2: %0d acknowledgment-only flits of the blocked head in 10000 cycles, 3 expected", urgent.size()));
       return;
     end
-    for (int index = 1; index < urgent.size(); index++) begin
-      if (urgent[index] - urgent[index - 1] != 3000) begin
-        efe_log::error($sformatf("link 2: blocked head acknowledged %0d cycles after the last time, ack_interval 3000", urgent[index] - urgent[index - 1]));
-      end
-    end
+    check_repeat_gaps(2, 3000, urgent);
 
     // lowered to 50
     while (env.cycle < urgent[urgent.size() - 1] + 1000) begin
@@ -1675,15 +1749,7 @@ module marietta_efe_tb;
     env.send_config(CMD_ACK_INTERVAL, 2, 50);
     wait_ingress(20);
     written = env.ack_interval[2].cycles[env.ack_interval[2].cycles.size() - 1];
-    urgent.delete();
-    start = env.cycle;
-    while (urgent.size() < 6 && env.cycle - start < 1000) begin
-      tick();
-      if (env.tx_ack_flits[2] != seen) begin
-        seen = env.tx_ack_flits[2];
-        urgent.push_back(env.cycle);
-      end
-    end
+    collect_ack_only(2, 6, 1000, urgent);
     if (urgent.size() == 0 || urgent[0] > written + INTERVAL_PIN_LIMIT) begin
       efe_log::error($sformatf("link 2: ACK_INTERVAL 50 taken in cycle %0d, the count past it not acknowledged by cycle %0d",
                                written, written + INTERVAL_PIN_LIMIT));
@@ -1691,14 +1757,19 @@ module marietta_efe_tb;
     else begin
       efe_log::note($sformatf("link 2: ACK_INTERVAL 50 taken in cycle %0d, blocked head acknowledged in cycle %0d", written, urgent[0]));
     end
-    for (int index = 1; index < urgent.size(); index++) begin
-      if (urgent[index] - urgent[index - 1] != 50) begin
-        efe_log::error($sformatf("link 2: blocked head acknowledged %0d cycles after the last time, ack_interval 50", urgent[index] - urgent[index - 1]));
-      end
-    end
+    check_repeat_gaps(2, 50, urgent);
     if (urgent.size() < 6) begin
       efe_log::error($sformatf("link 2: %0d acknowledgment-only flits in the 1000 cycles after ACK_INTERVAL 50, at least 6 expected", urgent.size()));
     end
+
+    // bit 6 of the count
+    check_repeat_period(2, 63, 4);
+    check_repeat_period(2, 65, 4);
+
+    // released and blocked again
+    check_blocked_again(2, 65);
+    check_repeat_period(2, 300, 2);
+    check_blocked_again(2, 300);
 
     env.scheduler[0].hold      = 0;
     env.scheduler[1].hold      = 0;
