@@ -41,19 +41,23 @@ module top_port_strip
   output logic [1:0]                      out_credit
 );
 
+  logic [1:0] in_offered;
+  logic [1:0] in_ready_seen;
+
   // valids, credits and ready
-  // An ingress word counts only when the ready already on the pin was high.
-  // The register therefore takes valid and pin ready together. A word on
-  // sched0_in that waits for ready is flagged, because a waiting
-  // RESTART_LINK raises ready for itself.
+  // An ingress word counts only when the ready already on the pin was high,
+  // so the pin's valid is taken beside the ready that was on the pin with
+  // it. A word on sched0_in that waits for ready is flagged, because a
+  // waiting RESTART_LINK raises ready for itself. Each valid pin drives one
+  // register only, which the strip places beside the pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_valid      <= '0;
       pin_rx_credit <= '0;
       pin_tx_valid  <= '0;
       tx_credit     <= '0;
-      in_valid      <= '0;
-      in0_waiting   <= 1'b0;
+      in_offered    <= '0;
+      in_ready_seen <= '0;
       pin_in_ready  <= '0;
       pin_out_valid <= '0;
       out_credit    <= '0;
@@ -63,13 +67,16 @@ module top_port_strip
       pin_rx_credit <= rx_credit;
       pin_tx_valid  <= tx_valid;
       tx_credit     <= pin_tx_credit;
-      in_valid      <= pin_in_valid & pin_in_ready;
-      in0_waiting   <= pin_in_valid[0] & ~pin_in_ready[0];
+      in_offered    <= pin_in_valid;
+      in_ready_seen <= pin_in_ready;
       pin_in_ready  <= in_ready;
       pin_out_valid <= out_valid;
       out_credit    <= pin_out_credit;
     end
   end
+
+  assign in_valid    = in_offered & in_ready_seen;
+  assign in0_waiting = in_offered[0] & ~in_ready_seen[0];
 
   // flits and words
   always_ff @(posedge clk) begin

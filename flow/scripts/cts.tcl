@@ -337,6 +337,49 @@ foreach net [free_nets [lindex $clock_nets 0]] {
   }
 }
 
+# A macro's clock pins face a row that ends at the macro's halo, where the
+# rails may run several um to the nearest M5 strap. Each macro's buffer
+# draws about 27 uW, and at such a rail end in efe_tx it dropped 5.5 mV,
+# over the partition's share. The buffer is therefore centred on the
+# nearest VDD strap that crosses its own row segment.
+proc strap_x {x y} {
+  set block [ord::get_db_block]
+  set segment ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    if {$segment eq "" || $gap < [lindex $segment 0]} {
+      set segment [list $gap [$box xMin] [$box xMax]]
+    }
+  }
+  if {$segment eq ""} {
+    return $x
+  }
+  lassign $segment gap west east
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set best $x
+  set best_gap ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5 || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      set strap [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$strap < $west || $strap > $east} {
+        continue
+      }
+      if {$best_gap eq "" || abs($strap - $x) < $best_gap} {
+        set best_gap [expr {abs($strap - $x)}]
+        set best $strap
+      }
+    }
+  }
+  return $best
+}
+
 set taps {}
 set index 0
 foreach entry $macro_taps {
@@ -366,7 +409,7 @@ foreach entry $macro_taps {
   foreach iterm $pins {
     $iterm connect $output
   }
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {[strap_x $x $y] - [$buffer_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   set pin [get_pins "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"]
   lappend taps [list $buffer $pin $target $arrivals $registers]
