@@ -45,11 +45,6 @@ package efe_env_pkg;
   // ready for a waiting RESTART_LINK, from its first cycle
   localparam int RESTART_READY_LIMIT  = 6;
 
-  // A sched1_in event for the link taken from t - 3 to t + 2 may be ordered
-  // either way against the restart, and the tests keep out of that window.
-  localparam int RESTART_PORT1_BEFORE = 4;
-  localparam int RESTART_PORT1_AFTER  = 2;
-
   // ===========================================================================
   // One ingress word on its way to a link
   // ===========================================================================
@@ -853,7 +848,8 @@ package efe_env_pkg;
       end
     endfunction
 
-    // held events dropped by a restart
+    // A restart drops the held events of sched0_in ahead of its packet and
+    // those of sched1_in taken in its cycle or earlier.
     function void drop_held_events(int link);
       longint key;
       while (expect_link[link].size() > 0) begin
@@ -870,7 +866,7 @@ package efe_env_pkg;
       end
       while (expect_link[LINK_COUNT + link].size() > 0) begin
         key = (longint'(1) << 40) | expect_link[LINK_COUNT + link].front();
-        if (records[key].cycle > restart_cycle[link] - RESTART_PORT1_BEFORE) begin
+        if (records[key].cycle > restart_cycle[link]) begin
           break;
         end
         void'(expect_link[LINK_COUNT + link].pop());
@@ -1518,9 +1514,6 @@ package efe_env_pkg;
         record.link          = link;
         record.first_version = start;
       end
-      if (port == 1 && cycle <= restart_cycle[record.link] + RESTART_PORT1_AFTER) begin
-        efe_log::error($sformatf("bench: sched1_in event %0d of link %0d taken %0d cycles after its restart", record.id, record.link, cycle - restart_cycle[record.link]));
-      end
       records[(longint'(port) << 40) | record.id] = record;
       expect_link[port * LINK_COUNT + record.link].push(record.id);
     endfunction
@@ -1580,13 +1573,6 @@ package efe_env_pkg;
             restart_ordinal[index] = ordinal;
             restart_cycle[index]   = cycle;
             restart_due[index]     = cycle + RESTART_TX_PIN;
-            for (int position = 0; position < expect_link[LINK_COUNT + index].size(); position++) begin
-              longint key;
-              key = (longint'(1) << 40) | expect_link[LINK_COUNT + index].at(position);
-              if (records[key].cycle > cycle - RESTART_PORT1_BEFORE) begin
-                efe_log::error($sformatf("bench: sched1_in event %0d of link %0d taken %0d cycles before its restart", records[key].id, index, cycle - records[key].cycle));
-              end
-            end
           end
           if (accepted && link_blocked[index] == 0) begin
             efe_log::error($sformatf("bench: link %0d restarted without being blocked", index));

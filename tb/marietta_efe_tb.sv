@@ -1024,6 +1024,32 @@ module marietta_efe_tb;
     end
     sync0(0);
     drain(4000);
+
+    // TX_CREDIT_LIMIT past link 3 is rejected, whatever its low index bits
+    env.send_config(CMD_TX_CREDIT_LIMIT, 4, 1);
+    env.send_config(CMD_TX_CREDIT_LIMIT, 5, 1);
+    env.send_config(CMD_TX_CREDIT_LIMIT, 6, 1);
+    env.send_config(CMD_TX_CREDIT_LIMIT, 255, 1);
+    sync0(0);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      int unsigned first;
+      int          limit;
+      wait_until_quiet(link, 2000);
+      first = env.view[link].next_seq;
+      limit = env.tx_limit[link].most(env.cycle, env.emerged0);
+      env.tx_control[link].hold = 1;
+      for (int index = 0; index < limit + 4; index++) begin
+        void'(env.send_event(0, link));
+      end
+      cycles(100);
+      if (seq_diff(env.view[link].next_seq, first) != limit || env.tx_control[link].in_use != limit) begin
+        efe_log::error($sformatf("link %0d: %0d new flits and %0d transmit credits in use with credits withheld, %0d expected",
+                                 link, seq_diff(env.view[link].next_seq, first), env.tx_control[link].in_use, limit));
+      end
+      env.tx_control[link].hold = 0;
+      wait_until_quiet(link, 2000);
+    end
+    drain(4000);
     read_counters();
   endtask
 
@@ -1168,7 +1194,6 @@ module marietta_efe_tb;
         while (!env.records.exists((longint'(1) << 40) | last) && env.cycle - start < 200) begin
           tick();
         end
-        cycles(RESTART_PORT1_BEFORE);
         for (int index = 0; index < 4; index++) begin
           void'(env.send_event(0, target));
         end
@@ -1613,6 +1638,98 @@ module marietta_efe_tb;
     read_counter(5);
   endtask
 
+  // One restart of a blocked link inside a train of sched1_in events for
+  // it, one every period cycles, with the packet offered phase cycles after
+  // the sixth event. Every event taken after the packet's cycle must start
+  // the new stream.
+  task automatic port1_train(int link, int period, int phase, inout int lowest, inout int highest);
+    longint      restart;
+    longint      offered;
+    longint      taken [$];
+    int          after;
+    offered = -1;
+    for (int slot = 0; slot < 12 * period; slot++) begin
+      if (slot % period == 0) begin
+        void'(env.send_event(1, link));
+      end
+      if (slot == 5 * period + phase) begin
+        env.send_config(CMD_RESTART_LINK, link, 0);
+        offered = env.cycle + 1;
+      end
+      tick();
+      if (slot % period == 0) begin
+        if (env.last_taken[1] != env.cycle) begin
+          efe_log::error($sformatf("sched1_in: event of the train not taken in cycle %0d, where it was offered", env.cycle));
+        end
+        taken.push_back(env.cycle);
+      end
+    end
+
+    restart = env.restart_cycle[link];
+    if (restart != offered) begin
+      efe_log::error($sformatf("sched0_in: RESTART_LINK offered in cycle %0d taken in cycle %0d", offered, restart));
+    end
+    after = 0;
+    foreach (taken[index]) begin
+      int offset;
+      offset  = int'(taken[index] - restart);
+      after  += offset > 0;
+      lowest  = offset < lowest ? offset : lowest;
+      highest = offset > highest ? offset : highest;
+    end
+    wait_link_sent(link, 200);
+    cycles(10);
+    if (env.view[link].next_seq != after || env.expect_link[LINK_COUNT + link].size() != 0) begin
+      efe_log::error($sformatf("link %0d: restart in cycle %0d, period %0d: %0d flits of the new stream and %0d events waiting, %0d and 0 expected",
+                               link, restart, period, env.view[link].next_seq, env.expect_link[LINK_COUNT + link].size(), after));
+    end
+  endtask
+
+  // Each link restarts inside sched1_in trains at every phase of a 3- and
+  // a 4-cycle period. The phase that leaves a single event in port 1's
+  // lookup when the restart acts catches a count of older words that is
+  // off by one either way.
+  task automatic stuck_port1_train();
+    longint      restart;
+    int          lowest;
+    int          highest;
+    longint      drops;
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      env.send_config(CMD_FLOW_WRITE, link, flow_value(16'h0100 + link * 16'h0011, link, 0, 1));
+    end
+    sync0(0);
+
+    lowest  = 0;
+    highest = 0;
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      env.link_blocked[link] = 1;
+      env.peer[link].silent  = 1;
+      for (int period = 3; period <= 4; period++) begin
+        for (int phase = 0; phase < period; phase++) begin
+          port1_train(link, period, phase, lowest, highest);
+        end
+      end
+
+      // both ends back to flit 0
+      env.send_config(CMD_RESTART_LINK, link, 0);
+      wait_restart(link, 100, restart);
+      cycles(20);
+      env.restart_link_models(link);
+    end
+    drops = 0;
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      drops += env.restart_drops[link];
+    end
+    efe_log::note($sformatf("links 0 to 3: 28 restarts inside sched1_in trains, events from t - %0d to t + %0d, %0d dropped",
+                            -lowest, highest, drops));
+
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      void'(env.send_event(1, link));
+    end
+    drain(3000);
+    read_counter(1);
+  endtask
+
   task automatic test_stuck();
     stuck_silent_peer(12, 10);
     fresh_reset();
@@ -1625,6 +1742,8 @@ module marietta_efe_tb;
     stuck_two_restarts();
     fresh_reset();
     stuck_restart_edges();
+    fresh_reset();
+    stuck_port1_train();
   endtask
 
   // ===========================================================================
