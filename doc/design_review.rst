@@ -309,8 +309,8 @@ together and laid out anew in run r10. Table 4 gives the findings.
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | H4    | The IR split took the top's figures from any top   | minor     | The split takes the top's figures only from a run  | make checks (ir-split-fault, a hand-made |
    |       | run with an IR figure on the current databases. A  |           | whose levels check passed for every partition, and | top run with ``efe_tx``'s levels item    |
-   |       | top run started before ``efe_tx``'s run had        |           | fails with the reason otherwise.                   | failed) and run r10                      |
-   |       | finished counted ``efe_tx`` at its Liberty         |           |                                                    |                                          |
+   |       | top run started before ``efe_tx``'s run had        |           | fails with the reason otherwise.                   | failed); not yet run on a real top run   |
+   |       | finished counted ``efe_tx`` at its Liberty         |           |                                                    | of run r10                               |
    |       | estimate and failed levels, yet the split passed   |           |                                                    |                                          |
    |       | on it.                                             |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+

@@ -15,9 +15,12 @@ partition stands north of them. Ports, formats and the link protocol are
 given in the Marietta-EFE interface datasheet, and the derivations of the
 sizes and budgets below in the Marietta-EFE specification.
 
-This is release 1.0, signed off at every level by run r09, whose
-databases equal those of runs r06 (partitions) and r08 (top). Figures
-below name the run that first gave them. Pin positions and the outline follow from the floorplan and are frozen
+The figures below are those of release 1.0, signed off at every level by
+run r09, whose databases equal those of runs r06 (partitions) and r08
+(top), and name the run that first gave them. The RTL revision that
+mends the link restart (commit 3697093, run r10) changes the interface as
+the datasheet now states, adds the ``efe_tx`` input ``in0_waiting``, and
+is not yet signed off at the top, so its figures are not yet here. Pin positions and the outline follow from the floorplan and are frozen
 with the RTL at commit 94360df (Marietta-EFE specification, section 3.4).
 
 1 Outline and pins

@@ -40,6 +40,13 @@ run did not reach the stage that gives the figure.
    r09   3492107  efe_lane      final    +205.0    0        +7.8 (FF)      0         0      1,581
    r09   3492107  efe_tx        eco      +36.1     0        +4.2 (FF)      0         0      5,686
    r09   3492107  marietta_efe  eco      +17.9     0        +5.6 (FF)      0         0      2,402
+   r10a  9edeaae  efe_tx        place    +2.2      0        -              -         -      -
+   r10b  9edeaae  efe_lane      final    +217.3    0        +7.5 (FF)      0         0      1,578
+   r10b  4149716  efe_tx        eco      +13.8     0        +3.4 (FF)      0         0      5,815
+   r10b  9afcf97  marietta_efe  place    -         -        -              -         -      -
+   r10   3697093  efe_lane      final    +218.4    0        +7.8 (FF)      0         0      1,578
+   r10   3697093  efe_tx        eco      +5.2      0        +4.6 (FF)      0         0      5,815
+   r10   3697093  marietta_efe  eco      +33.8     0        +0.3 (FF)      0         -      2,404
    ====  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -78,3 +85,13 @@ Records:
   runs and ``make handoff`` (``r09-release.rst``). Every level gives
   ``SIGNOFF PASS``, and every database equals that of run r06 or r08
   (``r09-top-routed.png``).
+* r10: the restart mend, the lowered-interval repeat, the lane's 0.55 T
+  configuration budget and the IR split's levels check, laid out anew by
+  ``make signoff`` in a fresh clone (``r10-restart-release.rst``,
+  ``r10-top-routed.png``). r10a was stopped at the clock tree when
+  ``efe_tx``'s placement showed a new path through the steering grant.
+  r10b signed off the lane, failed ``efe_tx``'s IR check (0.848% on VSS)
+  and stopped in the top's placement on a valid pin with two registers.
+  In r10 both partitions are signed off, also with ``--release``; the
+  top's row is from its final stage, and its sign-off fails two pins over
+  the slew limit (``signoff/pending``).

@@ -1,30 +1,30 @@
 name,figure,value
 efe_lane,bench_egress_gevents_per_s,1.80018
-efe_lane,cell_area_um2,1581.06
+efe_lane,cell_area_um2,1578.49
 efe_lane,core_area_um2,4715.76
 efe_lane,die_area_um2,4865.29
 efe_lane,excepted_endpoints,0
 efe_lane,exceptions,2
-efe_lane,hold_slack_ns,0.007778
+efe_lane,hold_slack_ns,0.007841
 efe_lane,period_ns,1.111
-efe_lane,power_mw,36.4386
-efe_lane,setup_slack_ns,0.205024
-efe_lane,synth_cells,7273
+efe_lane,power_mw,36.5129
+efe_lane,setup_slack_ns,0.218412
+efe_lane,synth_cells,7235
 efe_lane,timed_endpoints,11470
-efe_lane,wire_length_um,77254.4
+efe_lane,wire_length_um,77343.9
 efe_tx,bench_egress_gevents_per_s,1.80018
-efe_tx,cell_area_um2,5685.72
-efe_tx,core_area_um2,20920.6
-efe_tx,die_area_um2,21276.5
+efe_tx,cell_area_um2,5815.07
+efe_tx,core_area_um2,21107.2
+efe_tx,die_area_um2,21465.5
 efe_tx,excepted_endpoints,0
 efe_tx,exceptions,2
-efe_tx,hold_slack_ns,0.00416
+efe_tx,hold_slack_ns,0.004646
 efe_tx,period_ns,1.111
-efe_tx,power_mw,61.425
-efe_tx,setup_slack_ns,0.036085
-efe_tx,synth_cells,29049
-efe_tx,timed_endpoints,31418
-efe_tx,wire_length_um,369481
+efe_tx,power_mw,61.5278
+efe_tx,setup_slack_ns,0.005233
+efe_tx,synth_cells,29526
+efe_tx,timed_endpoints,32080
+efe_tx,wire_length_um,361600
 marietta_efe,bench_egress_gevents_per_s,1.80018
 marietta_efe,cell_area_um2,2401.69
 marietta_efe,core_area_um2,70947

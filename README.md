@@ -10,50 +10,55 @@ acknowledges it and replays it when acknowledgments stop. The design is a
 top level with four receive lanes (`efe_lane`) and one transmit partition
 (`efe_tx`), 22 SRAM macros in all.
 
-![Routed top with its five partitions (run r09, release 1.0)](runs/r09-top-routed.png)
+![Routed top with its five partitions (run r10, the new revision, before its last repair round)](runs/r10-top-routed.png)
 
-**Release 1.0** is commit 3492107, built and signed off by run r09
-(`runs/r09-release.rst`): `make signoff` from a clean checkout rebuilt
-every level from the RTL to GDS in 3 hours 27 minutes, and the sign-off
-command gives `SIGNOFF PASS` for `efe_lane`, `efe_tx` and `marietta_efe`,
-both in that run and with `--release`. The project's own checks pass on
-the same databases: scan shift at every level, the hold-buffer and SLVT
-shares, flat timing across both levels (setup +4.5 ps, hold +4.6 ps) and
-the IR split (2.407% at worst). `make handoff` builds every hand-off view
-from them. The run's databases equal those of runs r06 (partitions) and
-r08 (top) byte for byte. The RTL is frozen at commit 94360df with the
-outline and the south-edge pin order (Marietta-EFE specification,
-section 3.4). `signoff/pending` is empty. What is still weak is listed
-under "What is closed and what is open".
+**Status.** The RTL revision at commit 3697093 mends four faults of
+release 1.0 (commit 3492107; Marietta-EFE design review, table 4): a
+`RESTART_LINK` is now taken and applied within 4 cycles whatever the
+peers do, and the events that the engine still holds for the restarted
+link are dropped and counted; a count of blocked cycles past a lowered
+`ACK_INTERVAL` fires at once; the lane's `cfg_ack_interval` and
+`cfg_restart` are constrained and signed off at the specification's
+0.55 T; and the IR split refuses a top run whose levels check failed.
+Run r10 (`runs/r10-restart-release.rst`) rebuilt every level from the RTL
+with `make signoff` in a fresh clone. Both partitions give `SIGNOFF PASS`,
+in a run with `--record` and again with `--release`. The top is routed
+and its timing passes the sign-off command at every corner, but its
+electrical check fails on two pins over the slew limit, so the top and
+the new revision are **not signed off**, and release 1.0 stays the last
+signed-off release. The two pins stand in `signoff/pending`, and the
+top's full sign-off run, `make checks` and `make handoff` on the new
+layout are still to be made. What else is weak is listed under "What is
+closed and what is open".
 
 ## Targets and results
 
-Every figure comes from run r09, the release run (`runs/r09-release.rst`):
-the sign-off command's runs on each level and the project's flat timing
-and checks on the same databases. Its figures equal those recorded in
-`runs/signoff.csv` from runs r06 and r08, and the source column names the
-run that first gave each one. Throughput and
-the loops come from the sign-off command's bench, which CI runs at every
-landing. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
-the fast corner (FF) for hold, with 5% OCV, 35 ps setup and 10 ps hold
-uncertainty, on extracted parasitics.
+The partition figures come from run r10's sign-off runs, recorded in
+`runs/signoff.csv`. The top's figures come from its final stage in run
+r10 and from a partial sign-off run (slack and electrical) on the same
+database; flat timing, the IR split and the top's IR drop have not been
+run on the new layout, and their last figures are release 1.0's (run
+r09). Throughput and the loops come from the sign-off command's bench,
+which CI runs at every landing. Timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner (FF) for hold, with 5% OCV, 35 ps
+setup and 10 ps hold uncertainty, on extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup: lane +205.0 ps, transmit +36.1 ps, top +17.9 ps; flat +4.5 ps | r09 (r06, r08), flat |
+| Clock | 900 MHz (1.111 ns) | setup: lane +218.4 ps, transmit +5.2 ps; top passes at every corner (+33.8 ps in its final stage) | r10 |
 | Egress throughput | at least 1.8 G events/s | 1.80018 G events/s | bench, `test=workload` |
 | Egress credit loop | within 9 cycles | 8 cycles | bench assertion |
 | Release to acknowledgment | within 8 cycles | 7 cycles | bench assertion |
-| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r06b |
-| Partition utilization | 52% | lane 51.9% at scan, 57.8% routed; transmit 54.4% placed, 57.2% routed | r06, shares |
-| Channels between partitions | at most 12 um | 10.03 um | r06b floorplan |
-| Clock insertion | at most 595 ps | flat 505.9 ps at SS (latest sink); published lane 190.7 ps, transmit 257.8 ps | flat r08, r06 |
-| Clock skew | at most 100 ps flat | flat 86.5 ps at SS, 68.4 ps at FF; lane 25.4 ps, transmit 42.1 ps | flat r08, r06 |
-| Hold buffers | under 8% a partition, 10% flat | lane 2.60%, transmit 4.69%, top's own 9.61%; flat 4.58% | r06, r08 |
-| SLVT cells | at most 25% | 0% | r06, r08 |
-| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.727%; top 1.687% VDD from bumps; split 2.407% | r06, r08 |
-| Hold at the fast corner | met | lane +7.8 ps, transmit +4.2 ps, top +5.6 ps; flat +4.6 ps | r06, r08, flat |
-| Slew | at most 0.32 ns | met at every level | r06, r08 |
+| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r10 |
+| Partition utilization | 52% | lane 52.3% at scan, 57.7% routed; transmit 54.4% placed, 57.3% routed | r10 |
+| Clock insertion | at most 595 ps | published lane 210.2 ps, transmit 259.2 ps (slow views); flat not run on r10 | r10 views |
+| Clock skew | at most 100 ps flat | lane 27.5 ps, transmit 42.5 ps; flat not run on r10 | r10 |
+| Hold buffers | under 8% a partition, 10% flat | transmit 4.83% at routing; top's own 9.96%; shares check not run on r10 | r10 |
+| SLVT cells | at most 25% | 0% | r10 |
+| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.416%; top and split not run on r10 | r10 |
+| Hold at the fast corner | met | lane +7.8 ps, transmit +4.6 ps; top passes (+0.3 ps in its final stage) | r10 |
+| Slew | at most 0.32 ns | met in both partitions; the top has 2 pins over (0.3472 ns at `link3_tx_flit[134]_reg/D`, 0.1076 ns against 0.1 at `u_lane0/scan_in`) | r10 |
+| Port budgets | specification, table 18 | held at each partition, the lane's configuration inputs at 0.55 T | r10 |
 
 ## Size
 
@@ -63,12 +68,12 @@ cells at windows of 32, 64 and 128, far below the 20,000 planned, so the
 plan's sizes were corrected to the measured ones. Nothing was padded and
 no function was cut.
 
-| Level | Planned cells | Synthesized | Placed (with buffers and taps) |
+| Level | Planned cells | Synthesized | Placed (sign-off's count for the partitions, the placement report for the top) |
 |---|---|---|---|
-| `efe_lane` (x 4) | 20,000 | 7,277 | 9,451 |
-| `efe_tx` | 20,000 | 29,054 | 35,144 |
-| `marietta_efe`, own logic | 12,000 | about 5,200 | 16,835 |
-| Flat | about 112,000 | | 89,783 and 22 macros |
+| `efe_lane` (x 4) | 20,000 | 7,235 | 9,496 |
+| `efe_tx` | 20,000 | 29,526 | 38,668 |
+| `marietta_efe`, own logic | 12,000 | about 5,200 | 17,280 |
+| Flat | about 112,000 | | 93,932 and 22 macros |
 
 ## What is closed and what is open
 
@@ -78,53 +83,66 @@ Closed:
   review table (`doc/design_review.rst`) and two Murphi models of the link
   protocol and the lane pipeline (`doc/protocol_model.rst`).
 - The RTL of every unit and all 22 macros at full size, each memory and
-  clock gate behind a wrapper, frozen at commit 94360df with the outline
-  and the south-edge pin order.
-- The self-checking top-level testbench: 12 runs, about 4 s on the RTL,
-  100% line and branch coverage, 30 of 30 and 20 of 20 mutants caught.
-- Every level routed and signed off from a clean checkout by `make
-  signoff`, and `signoff run --release` passed on each (run r09, release
-  1.0).
-- `make handoff` in full on run r09's databases: every level's GDS (the
-  top with the partitions merged in), netlists and the flat netlist, SPEF
-  at three corners, SDC in both modes, the partitions' abstracts,
-  Liberty, port budgets and latency, and the flat timing reports.
-- The stage code that the partition and top scripts share (placement
-  repair, repair on the tree, detailed routing, the final stage, the scan
-  walk, the wire figures) is in one set of procedures in
-  `flow/scripts/common.tcl`.
+  clock gate behind a wrapper, with the outline and the south-edge pin
+  order frozen at commit 94360df.
+- The self-checking top-level testbench: 12 runs, 14 tests, about 6 s on
+  the RTL, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants
+  caught at every level. `test=stuck` and `test=interval` fail on the RTL
+  of release 1.0 and pass on this one.
+- Both partitions of the new revision routed from a clean checkout by
+  `make signoff` and signed off, with `--record` and with `--release` (run
+  r10); the lane at the specification's 0.55 T budget for its
+  configuration inputs.
+- Release 1.0 (commit 3492107, run r09): every level signed off, also with
+  `--release`, and `make handoff` in full. It is the last signed-off
+  release.
+- The IR split takes the top's figures only from a run whose levels check
+  passed for every partition, and `make checks` shows it refusing a top
+  run whose levels item for `efe_tx` failed.
 
-Open and weak, none of which the sign-off command fails:
+Open:
 
-- The release run's mutant draws left survivors in the partitions: lane
-  29 of 30 and 20 of 20 caught, `efe_tx` 26 of 30 and 17 of 20 (the top
-  30 of 30 and 20 of 20). Six of the eight got better tests after the
-  release (commit dd069c9), and the same draws then catch lane 30 of 30 and
-  20 of 20, `efe_tx` 29 of 30 and 19 of 20, with the bench, coverage and
-  gate-level runs passing on the release netlists. Two stay: a
-  `remaining > LOOKAHEAD` term in `tx_replay` whose effect a replay's
-  reload always overwrites, and the reset of `word_valid` in `tx_ingress`,
-  which the top's reset order (the ingress station one cycle ahead) keeps
-  from ever mattering; a partition-level bench would need `in1_valid`
-  raised during reset, which the interface forbids. There is no check of
-  the transmit rate of new flits, and the top bit of the sequence counter
-  is tested by a full turn on links 0 and 1 only.
-- The top's own hold buffers take 9.61% of its cell area against the
-  flow's 10% cap (4.58% flat).
+- The top of the new revision is not signed off. Its ECO stage left two
+  pins over the slew limit (the port register of `link3_tx_flit[134]`,
+  0.3472 ns against 0.32 ns at SS, and lane 0's scan input, 0.1076 ns
+  against the 0.1 ns that the lane's timing view allows), and its hold
+  repair stopped at the top's 10% hold-buffer share (9.96% after it). One
+  more repair round on the routed top, its full sign-off run with
+  `--record` and `--release`, `make checks` and `make handoff` are due.
+  Until then the top's rows in `runs/signoff.csv` are release 1.0's.
+
+Weak, none of which the sign-off command fails:
+
+- The restart keeps two gaps that the conditions of use leave open
+  (interface datasheet, section 6). An acknowledgment of the old stream
+  that reaches a restarted transmitter while the fabric drains can move
+  its `A` past `N`, and the engine does not detect it; no test sends one.
+  Flits on `linkI_tx` up to 9 cycles after the packet may still carry the
+  lane's old cumulative acknowledgment, and `tx_link` keeps an
+  acknowledgment-only request that it took before the restart. The bound
+  on ready for a waiting `RESTART_LINK` holds only for a scheduler that
+  keeps the packet on the pin until it is taken.
+- `test=loss` fails with seed 604 (not a bench seed): its step that moves
+  a replay's start after an acknowledgment did not get its acknowledgment
+  in time, because the peer model sends new data at a random rate behind
+  urgent acknowledgments. The trace shows the design keeping section 5.2;
+  the step's timing is not controlled, and a few percent of seeds fail
+  the same way.
+- There is no check of the transmit rate of new flits, and the top bit of
+  the sequence counter is tested by a full turn on links 0 and 1 only.
 - Every figure that rests on the SRAM macros uses the kit's typical-only
   models and is an estimate (`doc/integration.rst`, section 7).
-- Flow weaknesses found by reading the scripts, left alone so that the
-  release databases stay as built: a partition's hold repair after
-  routing and in the ECO stage has no buffer-share limit (the 8% share is
-  held only at the clock tree stage, and the shares check reads 2.58% and
-  4.68%); the top's hold repair takes any error as the share limit, not
+- Flow weaknesses found by reading the scripts, not mended in this
+  revision: a partition's hold repair after routing and in the ECO stage
+  has no buffer-share limit (the 8% share is held only at the clock tree
+  stage); the top's hold repair takes any error as the share limit, not
   only the resizer's share message; the placed partitions' views use the
   kit's wire figures without the M5 clock figures; the floorplan check
   walks at most 6 repair buffers to a scan input, where the flow walks 12.
 - The comment above `efe_tx`'s scan constraints calls its edge north; the
-  pins are on the east edge. It stays until the constraints change next,
-  because the hand-off refuses constraints that differ from those that
-  sign-off read.
+  pins are on the east edge. It was not corrected with this revision's
+  constraint change and stays until the next, because the hand-off
+  refuses constraints that differ from those that sign-off read.
 - The sign-off command's mutant bench once failed to start in CI with
   "Text file busy" (run again, it passed); that is the command's, not the
   design's.
