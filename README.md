@@ -86,9 +86,10 @@ Closed:
   clock gate behind a wrapper, with the outline and the south-edge pin
   order frozen at commit 94360df.
 - The self-checking top-level testbench: 12 runs, 14 tests, about 6 s on
-  the RTL, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants
-  caught at every level. `test=stuck` and `test=interval` fail on the RTL
-  of release 1.0 and pass on this one.
+  the RTL, 100% line and branch coverage. `test=stuck` and `test=interval`
+  fail on the RTL of release 1.0 and pass on this one. The lane's mutant
+  draw catches 30 of 30 and 20 of 20, and `efe_tx`'s 29 of 30 and 20 of
+  20 (run r10 and commit 7fef71e).
 - Both partitions of the new revision routed from a clean checkout by
   `make signoff` and signed off, with `--record` and with `--release` (run
   r10); the lane at the specification's 0.55 T budget for its
@@ -128,6 +129,11 @@ Weak, none of which the sign-off command fails:
   urgent acknowledgments. The trace shows the design keeping section 5.2;
   the step's timing is not controlled, and a few percent of seeds fail
   the same way.
+- `efe_tx`'s draw leaves the `remaining > LOOKAHEAD` term of `tx_replay`
+  alive, because a replay's reload always overwrites its effect. The
+  reset of `word_valid` in `tx_ingress`, which survived release 1.0's
+  draw, cannot matter at the top, whose reset order puts the ingress
+  station a cycle ahead.
 - There is no check of the transmit rate of new flits, and the top bit of
   the sequence counter is tested by a full turn on links 0 and 1 only.
 - Every figure that rests on the SRAM macros uses the kit's typical-only
