@@ -6,6 +6,7 @@ module top_ack_station
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   closed,
 
   // from the lane
   input  logic [15:0]            lane_ack_cum,
@@ -29,6 +30,9 @@ module top_ack_station
 );
 
   // pulses
+  // Nothing passes while the link is closed, so that a flit of the old
+  // stream that reaches the closed lane cannot move efe_tx's acknowledgment
+  // or ask for an acknowledgment-only flit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_req         <= 1'b0;
@@ -37,10 +41,10 @@ module top_ack_station
       peer_sack_valid <= 1'b0;
     end
     else begin
-      ack_req         <= lane_ack_req;
-      ack_urgent      <= lane_ack_urgent;
-      peer_ack_valid  <= lane_peer_ack_valid;
-      peer_sack_valid <= lane_peer_sack_valid;
+      ack_req         <= lane_ack_req & ~closed;
+      ack_urgent      <= lane_ack_urgent & ~closed;
+      peer_ack_valid  <= lane_peer_ack_valid & ~closed;
+      peer_sack_valid <= lane_peer_sack_valid & ~closed;
     end
   end
 

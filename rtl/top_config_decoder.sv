@@ -21,6 +21,7 @@ module top_config_decoder
   // configured registers
   output logic [LINKS-1:0][15:0] ack_interval,
   output logic [LINKS-1:0]       restart,
+  output logic [LINKS-1:0]       closed,
   output logic [1:0][7:0]        egress_limit,
 
   // counter read response
@@ -108,6 +109,7 @@ module top_config_decoder
       ack_interval <= {LINKS{ACK_INTERVAL_RESET}};
       egress_limit <= {2{EGRESS_CREDIT_LIMIT_RESET}};
       restart      <= '0;
+      closed       <= '0;
     end
     else begin
       if (write_ack_interval) begin
@@ -116,8 +118,12 @@ module top_config_decoder
       if (write_egress_limit) begin
         egress_limit[word_index[0]] <= word_value[7:0];
       end
+      // A closed link's lane is held in restart until the link is opened.
       for (int link = 0; link < LINKS; link++) begin
-        restart[link] <= write_restart & (word_index[1:0] == 2'(link));
+        restart[link] <= (write_restart & (word_index[1:0] == 2'(link))) | closed[link];
+        if (write_restart & (word_index[1:0] == 2'(link))) begin
+          closed[link] <= word_value[0];
+        end
       end
     end
   end
