@@ -98,6 +98,7 @@ export ECO_TOP                 := 1
 export BUS_BUFFER_CELL         := BUFx4_ASAP7_75t_L
 export BUS_SLEW_LIMIT          := 200
 export ECO_SLEW_MARGIN         := 20
+export PIN_BUFFER_DISTANCE     := 100
 TOP_CLOCKS_TCL                 := $(FLOW_DIR)/top/clocks.tcl
 
 $(OUT)/6_cts.odb: $(FLOW_DIR)/top/cts.tcl $(TOP_CLOCKS_TCL) $(TOP_ROUTING_TCL) $(PARTITION_FAST_LIBS)

@@ -71,7 +71,9 @@ proc changed_instances {before} {
 # stands over a lane. Driven by efe_tx's output cell alone they reached
 # 0.4272 ns at the register (sign-off run of the top, run r06, 122 pins
 # over 0.32 ns at SS). Each bus over the limit gets a buffer in the spine
-# just south of efe_tx, under its pin, which then drives the drop.
+# just south of efe_tx, straight above its register, which then drives a
+# straight drop. Under the efe_tx pin instead, a drop that also ran 45 um
+# east to its register read 0.3472 ns (run r10).
 proc top_bus_buffers {log} {
   set block [ord::get_db_block]
   set tx [$block findInst u_tx]
@@ -81,11 +83,10 @@ proc top_bus_buffers {log} {
     set x ""
     set sink ""
     foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $tx} {
+      if {[$iterm getInst] ne $tx} {
+        set sink_iterm $iterm
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      } else {
-        set sink_iterm $iterm
         set sink [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
@@ -100,6 +101,65 @@ proc top_bus_buffers {log} {
     incr count
   }
   puts $log [format "bus buffers  %d transmit buses buffered in the spine" $count]
+}
+
+# A partition's input pins allow 0.1 ns of slew. A long top net to one of
+# them can read well over its estimate once routed: the scan input of
+# lane 0, driven from the north-east corner, came out at 0.1076 ns after
+# the repair had left it under 0.08 ns, 204 um from its driver (run r10).
+# Every partition input whose driver stands more than PIN_BUFFER_DISTANCE
+# um away, and whose setup slack can take a buffer, gets one of its own
+# just outside the pin, so only a short wire reaches the pin.
+proc top_pin_buffers {log} {
+  set block [ord::get_db_block]
+  set limit [dbu $::env(PIN_BUFFER_DISTANCE)]
+  set offset [dbu 1.5]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" ||
+          [$net isDoNotTouch]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set driver_box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) +
+                          abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$distance <= $limit || [get_property $pin slack_max] < 100} {
+        continue
+      }
+      # just outside the edge that holds the pin
+      set edges [list \
+        [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - $offset}]] \
+        [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $offset}]] \
+        [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $offset}] $y] \
+        [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $offset}] $y]]
+      set nearest ""
+      foreach {gap point} $edges {
+        if {$nearest eq "" || $gap < $nearest} {
+          set nearest $gap
+          set location $point
+        }
+      }
+      insert_buffer -load_pins $pin -buffer_cell $::env(BUS_BUFFER_CELL) \
+        -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
+        -buffer_name eco_pin_$count
+      incr count
+    }
+  }
+  puts $log [format "pin buffers  %d partition inputs buffered at the pin" $count]
 }
 
 # Sign-off wants a buffer or an inverter between logic and every output
@@ -189,6 +249,7 @@ global_route -start_incremental
 
 if {$eco_top} {
   top_bus_buffers $log
+  top_pin_buffers $log
   top_port_buffers $log
 }
 repair_design -slew_margin $slew_margin
