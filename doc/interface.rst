@@ -58,11 +58,10 @@ the first of the eight initial receive credits is on each
 ``linkI_rx_credit`` in the fifth cycle after the first cycle in which
 ``rst_n`` is high, and all eight follow on successive cycles (section 2.1).
 
-A reset of the engine alone takes its four links down. The peers'
-transmitters and receivers on those links must be restarted with it, and
-the fabric drained, before ``rst_n`` rises. A peer restarts one link
-without resetting its other links by the ``RESTART_LINK`` configuration
-command (section 6). The scheduler side must be reset with the engine,
+A reset of the engine alone takes its four links down. Each peer closes
+its link to the engine with the ``RESTART_LINK`` configuration command, the
+fabric is drained before ``rst_n`` rises, and each peer opens its link
+after that (section 6, condition 2). The scheduler side must be reset with the engine,
 because the engine's egress credit counts start from zero.
 
 1.3 Scan
@@ -219,18 +218,18 @@ one to counter 0. A rejected packet still takes its ingress transfer.
 
 .. table:: Table 5. Configuration commands
 
-   =======  =======================  ==========  ===========  =====================================
+   =======  =======================  ==========  ===========  ===============================================
    Command  Name                     Index       Value range  Effect
-   =======  =======================  ==========  ===========  =====================================
+   =======  =======================  ==========  ===========  ===============================================
    8'h01    ``CREDIT_LIMIT``         link 0-3    1 to 256     peer credit limit of the link
    8'h02    ``REPLAY_TIMEOUT``       link 0-3    16 to 65535  replay timer of the link, cycles
    8'h03    ``ACK_INTERVAL``         lane 0-3    16 to 65535  repeat interval of a blocked lane
    8'h04    ``EGRESS_CREDIT_LIMIT``  port 0-1    1 to 255     egress credit limit of the port
    8'h05    ``TX_CREDIT_LIMIT``      link 0-3    1 to 255     link-controller credit limit
    8'h06    ``FLOW_WRITE``           flow 0-127  see table 6  writes one flow table entry
-   8'h07    ``RESTART_LINK``         link 0-3    ignored      restarts one link (section 6)
+   8'h07    ``RESTART_LINK``         link 0-3    bit 0        restarts one link; bit 0 set closes it (section 6)
    8'h08    ``READ_COUNTER``         0 to 9      ignored      returns one counter on ``sched0_out``
-   =======  =======================  ==========  ===========  =====================================
+   =======  =======================  ==========  ===========  ===============================================
 
 .. table:: Table 6. FLOW_WRITE value
 
@@ -468,25 +467,50 @@ ahead of it wait. The bound holds for a scheduler that keeps each waiting
 it in the cycle in which ready rises is kept in a spare queue entry, and
 the next waiting ``RESTART_LINK`` then waits until the queue moves.
 
-The peer must restart the same link, and the fabric must be drained of
-that link's flits in both directions, before either end sends again. A
-restart of one engine's link leaves its other three links running. The
-hardware does not enforce the order, so it is a condition of use:
+Bit 0 of the packet's value decides what follows the restart. With bit 0
+clear the link runs on at once. With bit 0 set the link is closed: lane
+``I`` stays in restart, so that it writes no flit and raises no
+acknowledgment request, and no acknowledgment of a flit on ``linkI_rx``
+reaches transmitter ``I``. A flit on ``linkI_rx`` from cycle ``t + 4`` is
+dropped whole and not counted; its receive credit is returned as usual.
+The link stays closed until a ``RESTART_LINK`` for link ``I`` with bit 0
+clear, on the pin in cycle ``t'``, restarts it again and opens it. A flit on
+``linkI_rx`` up to cycle ``t'`` is still dropped, and one from cycle ``t' +
+4`` meets the open lane. A closed transmitter sends no data or replayed
+flit from cycle ``t + 6``. From cycle ``t + 10`` it sends at most one more
+flit, an acknowledgment-only flit requested before the close, and only
+while a transmit credit is free. An event for a closed link that reaches
+``efe_tx`` is still numbered and sent, and is then replayed every
+``replay_timeout`` cycles until the link opens, so software sends none.
+
+A restart with bit 0 clear on a link in use leaves no time for the drain:
+a flit of the old stream that arrives afterwards can be taken as new, or
+can move ``A`` past ``N``. A link in use is therefore restarted by closing
+both ends, draining the fabric and opening both ends. The hardware does not
+enforce the order, so it is a condition of use:
 
 1. To restart one link without a reset, both ends stop new events for that
-   link, then each end's software sends ``RESTART_LINK``, and new events
-   are sent only after the fabric has drained.
+   link, and each end's software sends ``RESTART_LINK`` with value bit 0
+   set, which closes its end. Once both ends are closed, the fabric is
+   drained: it holds no flit of the link, and each end's link controller
+   has returned every transmit credit of the link and seen no flit from
+   its engine for 8 cycles since. Each end then sends ``RESTART_LINK`` with
+   bit 0 clear, which opens its end, and new events for the link are sent
+   only after both ends are open.
 2. When an engine is reset alone, it holds ``rst_n`` low, so it sends
-   nothing while the fabric drains. Each peer then restarts its link to
-   that engine with ``RESTART_LINK``, and only then does the engine's
-   ``rst_n`` rise.
+   nothing while the fabric drains. Each peer closes its link to that
+   engine with ``RESTART_LINK`` with bit 0 set. Once the fabric is drained
+   as in condition 1, the engine's ``rst_n`` rises, each peer then opens
+   its link with ``RESTART_LINK`` with bit 0 clear, and new events for the
+   link are sent only after that.
 
-A flit of the old stream that reaches a restarted lane with a sequence
-number in its new window would be taken as new, which is why new events
-wait for the drain. An acknowledgment of the old stream that reaches a
-restarted transmitter while the fabric drains can still move its ``A``
-past ``N``; neither condition keeps it out, and the engine does not
-detect it.
+Under either condition a flit of the old stream reaches an end only before
+that end is open again, where it is dropped or belongs to the old stream,
+and each end sends nothing after its close that can reach the other end
+once it is open. Both directions then start from sequence number 0 with
+16'hFFFF as the acknowledgment, and the new stream is delivered once and in
+order. A restart of one engine's link leaves its other three links
+running.
 
 7 Where requests meet
 =====================
@@ -507,6 +531,8 @@ resource.
    other configuration against traffic                takes effect within 4 cycles of the packet's transfer, counted inside the engine (top and lanes), or in ``sched0_in`` order (``efe_tx``); order against other ports free. At the pins, where ``t`` is the packet's cycle on the pin, a flit on ``linkI_rx`` from cycle ``t + 4`` meets the restarted lane, and words on ``schedE_out`` from cycle ``t + 9`` are sent under the new ``EGRESS_CREDIT_LIMIT``
    ``RESTART_LINK`` against events of its link        both parts within 4 cycles of the transfer; every unsent event of the link taken on ``sched0_in`` before the packet, or on ``sched1_in`` in its cycle or earlier, is dropped and counted
    ``RESTART_LINK`` waiting on a full ingress queue   ready rises for the packet no later than the sixth cycle after it first waits on the pin
+   closed link against flits on ``linkI_rx``          every flit from cycle ``t + 4`` of the closing packet to cycle ``t'`` of the opening one is dropped whole and not counted; no acknowledgment of it reaches the transmitter
+   closed link against events for it                  numbered and sent as usual, then replayed every ``replay_timeout`` cycles until the link opens; software sends none (section 6)
    both egress ports and one lane                     a lane is granted to one port per cycle at most
    counter read response and lane events on port 0    the response goes first
    replay against new flits on one link               replay first; new flits wait until it ends
@@ -590,7 +616,7 @@ is ``SACK_WINDOW``.
    ``rx_flit``           in   160   south  flit from the port strip
    ``rx_credit``         out  1     south  credit pulse to the port strip
    ``cfg_ack_interval``  in   16    north  ``ack_interval`` of this lane, static between writes
-   ``cfg_restart``       in   1     north  one-cycle pulse: restart the link (section 6)
+   ``cfg_restart``       in   1     north  restart the link; held high while the link is closed (section 6)
    ``rel_push``          out  1     north  high in the first cycle in which a new entry is in the release queue
    ``rel_pop``           in   1     north  merge grant; the lane pops one entry per cycle in which it is high
    ``rel_data``          out  128   north  the popped entry, two cycles after the cycle in which ``rel_pop`` was high
