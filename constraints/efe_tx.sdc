@@ -108,7 +108,7 @@ foreach link {0 1 2 3} {
 set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan, north edge
+# Scan, east edge
 set inputs  [get_ports {scan_en scan_in}]
 set outputs [get_ports scan_out]
 set_input_delay  {*}$outside -max [expr {0.50 * $period}] $inputs

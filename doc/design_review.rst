@@ -133,15 +133,15 @@ the top-level testbench.
    |       | engine or that sends initial credits, would take   |           |                                                    |                                          |
    |       | the count below zero and wrap it.                  |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | R20   | Section 6 of the interface datasheet asks only     | serious   | The safe order is a condition of use and is not    | ``test=restart``, for a quiet, drained   |
-   |       | that the peer restart and the fabric drain before  |           | enforced by the hardware. An engine that is reset  | link only. A stale flit after a restart  |
-   |       | either end sends again. A stale flit that reaches  |           | holds ``rst_n`` low, so it sends nothing, while    | is not tested.                           |
-   |       | a restarted lane with a sequence number from       |           | the fabric drains and each peer restarts its link  |                                          |
-   |       | 0 to 255 is taken as new, a stale acknowledgment   |           | to it with ``RESTART_LINK``. Only then does its    |                                          |
-   |       | can move A of a restarted transmitter, and a peer  |           | ``rst_n`` rise. To restart one link without a      |                                          |
-   |       | that is still replaying keeps the fabric from      |           | reset, both ends stop new events for that link,    |                                          |
-   |       | draining.                                          |           | restart it and wait for the fabric to drain before |                                          |
-   |       |                                                    |           | new events are sent.                               |                                          |
+   | R20   | Section 6 of the interface datasheet asked only    | serious   | ``RESTART_LINK`` with value bit 0 set closes the   | ``test=oldstream``: an old               |
+   |       | that the peer restart and the fabric drain before  |           | link: the lane stays in restart and drops every    | acknowledgment and an old data flit      |
+   |       | either end sends again, with the drain after the   |           | flit whole, and no acknowledgment or request       | reaching a closed end, then the new      |
+   |       | restarts. A stale flit that reaches a restarted    |           | reaches ``efe_tx``, until a ``RESTART_LINK`` with  | stream from 0; ``test=restart`` for a    |
+   |       | lane with a sequence number from 0 to 255 is taken |           | bit 0 clear opens it. A link in use is closed at   | quiet link                               |
+   |       | as new, a stale acknowledgment can move A of a     |           | both ends, the fabric is drained, and both ends    |                                          |
+   |       | restarted transmitter past N, and a peer that is   |           | are opened before new events. An engine reset      |                                          |
+   |       | still replaying keeps the fabric from draining.    |           | alone holds ``rst_n`` low while its peers close    |                                          |
+   |       |                                                    |           | their links and the fabric drains.                 |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
 
 Floorplan revision
@@ -323,7 +323,7 @@ r06 and the routed top of run r08, through their sign-off runs and the
 project's own checks on their final databases (``make checks``). G2 is
 covered by run r05c: the nine-column ``efe_tx`` routed globally with zero
 overflow at placement and after its tree, and in detail with zero
-violations, with the pin plan per column in the specification. R20 stays
-a condition of use, tested only for a quiet, drained link. The figures
+violations, with the pin plan per column in the specification. R20 is
+covered by ``test=oldstream`` on the closed link. The figures
 behind R9 and R10 rest on abstract macro models with typical-only timing
 and power, and are estimates.

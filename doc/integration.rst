@@ -284,9 +284,9 @@ The hardware does not enforce the following conditions of use.
   ``egress_credit_limit`` words on an egress port before it needs a credit
   back, 8 and 16 after reset. The link controller and the scheduler must
   have room for that many, or a lower limit must be written first.
-* A reset of the block alone takes its four links down. The peers'
-  transmitters and receivers on those links must be restarted, and the
-  fabric drained, before ``rst_n`` rises.
+* A reset of the block alone takes its four links down. Each peer closes
+  its link to the block, and the fabric is drained, before ``rst_n``
+  rises (section 4.2, condition 2).
 
 4.2 Link restart
 ----------------
@@ -299,15 +299,21 @@ packet's transfer at the pin, whatever the peers do, and every event for
 that link that the block still holds unsent is dropped and counted in
 counter 1. A ``RESTART_LINK`` never waits behind events: held on
 ``sched0_in`` while ready is low, it raises ready for itself within 6
-cycles. The hardware does not enforce the order of the two ends, so it is
-a condition of use.
+cycles. With bit 0 of its value set it also closes the link: the lane
+drops every flit of the link whole and no acknowledgment reaches the
+transmitter, until a ``RESTART_LINK`` with bit 0 clear opens the link.
+The hardware does not enforce the order of the two ends, so it is a
+condition of use.
 
 1. To restart one link without a reset, both ends stop new events for
-   that link, then each end's software sends ``RESTART_LINK``, and new
-   events are sent only after the fabric has drained.
+   that link and close it. Once both ends are closed and the fabric is
+   drained (no flit of the link in it, and every transmit credit of the
+   link returned to each end with no flit for 8 cycles since), each end
+   opens the link, and new events are sent only after both ends are open.
 2. When the block is reset alone, it holds ``rst_n`` low, so it sends
-   nothing while the fabric drains. Each peer then restarts its link to
-   the block with ``RESTART_LINK``, and only then does ``rst_n`` rise.
+   nothing while the fabric drains. Each peer closes its link to the
+   block, ``rst_n`` rises once the fabric is drained, and each peer then
+   opens its link.
 
 The fabric must also deliver every flit before its link has moved on by
 2^15 sequence numbers, which at one flit per cycle is 32,768 cycles or
@@ -344,7 +350,7 @@ counter 0. Table 9 gives the registers with their reset values.
 
 Every flow is invalid after reset, so an event is dropped and counted in
 counter 1 until a ``FLOW_WRITE`` makes its flow valid. ``RESTART_LINK``
-(8'h07) restarts a link, and ``READ_COUNTER`` (8'h08) returns one of the
+(8'h07) restarts a link and, with value bit 0 set, closes it, and ``READ_COUNTER`` (8'h08) returns one of the
 ten 16-bit counters on ``sched0_out``. The formats and the counters are
 given in the Marietta-EFE interface datasheet, sections 3.4 and 4.
 

@@ -115,11 +115,11 @@ its units.
    ``top_port_strip``        one register stage on each bit of the twelve wide ports
    ``top_ingress_station``   one station per ingress port ahead of ``efe_tx``
    ``top_config_decoder``    commands of ``sched0_in`` packets for the top and the lanes, counter
-                             reads
+                             reads, a closed flag per link
    ``top_merge``             egress credit count and round-robin allocator per port, entry count
                              per lane, two AND-OR chains to the egress registers
    ``top_ack_station``       one spine station on each acknowledgment path between a lane and
-                             ``efe_tx``
+                             ``efe_tx``, passing no pulse while the link is closed
    ``top_counter_station``   spine stations for the partition counters
    ``top_reset_tree``        two reset stations from ``rst_n``
    ========================  ======================================================================
@@ -128,7 +128,7 @@ The decoder watches the words that the ``sched0_in`` station passes to
 ``efe_tx`` and applies the commands for the top and the lanes. Every word,
 configuration packets included, continues into the ``sched0_in`` ingress
 queue of ``efe_tx``, which applies its own commands in order with the
-events around them.
+events around them, except ``RESTART_LINK``, which it applies on arrival.
 
 2 Clocking, resets and modes
 ============================
