@@ -108,8 +108,10 @@ proc top_bus_buffers {log} {
 # lane 0, driven from the north-east corner, came out at 0.1076 ns after
 # the repair had left it under 0.08 ns, 204 um from its driver (run r10).
 # Every partition input whose driver stands more than PIN_BUFFER_DISTANCE
-# um away, and whose setup slack can take a buffer, gets one of its own
-# just outside the pin, so only a short wire reaches the pin.
+# um away, and which reads over half its limit on the extracted routes,
+# gets a buffer of its own just outside the pin. The long wire then ends at
+# the buffer's input, which allows 0.32 ns, and only a short one reaches
+# the pin. The setup repair below takes up the buffer's delay.
 proc top_pin_buffers {log} {
   set block [ord::get_db_block]
   set limit [dbu $::env(PIN_BUFFER_DISTANCE)]
@@ -137,7 +139,7 @@ proc top_pin_buffers {log} {
       set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) +
                           abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$distance <= $limit || [get_property $pin slack_max] < 100} {
+      if {$distance <= $limit || [get_property $pin slew_max] <= 50} {
         continue
       }
       # just outside the edge that holds the pin
