@@ -189,12 +189,11 @@ proc top_long_net_repeaters {margin log} {
       if {![sta::Pin_is_driver $pin] || [sta::is_clock_src $pin]} {
         continue
       }
-      set name [get_full_name $pin]
-      if {[sta::Pin_is_top_level_port $pin]} {
-        set net [[$block findBTerm $name] getNet]
-      } else {
-        set net [[$block findITerm $name] getNet]
+      set sta_net [get_nets -quiet -of_objects $pin]
+      if {$sta_net eq ""} {
+        continue
       }
+      set net [sta::sta_to_db_net $sta_net]
       if {$net eq "NULL" || [dict exists $done [$net getName]] || [$net isDoNotTouch] ||
           [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
         continue
