@@ -99,9 +99,6 @@ export BUS_BUFFER_CELL         := BUFx4_ASAP7_75t_L
 export BUS_SLEW_LIMIT          := 200
 export ECO_SLEW_MARGIN         := 20
 export PIN_BUFFER_DISTANCE     := 100
-export REPEATER_SPAN           := 120
-export REPEATER_PITCH          := 60
-export REPEATER_CELL           := BUFx8_ASAP7_75t_L
 TOP_CLOCKS_TCL                 := $(FLOW_DIR)/top/clocks.tcl
 
 $(OUT)/6_cts.odb: $(FLOW_DIR)/top/cts.tcl $(TOP_CLOCKS_TCL) $(TOP_ROUTING_TCL) $(PARTITION_FAST_LIBS)

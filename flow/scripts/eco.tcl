@@ -164,98 +164,6 @@ proc top_pin_buffers {log} {
   puts $log [format "pin buffers  %d partition inputs buffered at the pin" $count]
 }
 
-# A long top net on a failing setup path gets repeaters at an even pitch.
-# The repair buffers such a net for slew only: lane 0's scan input was
-# driven by one buffer 235 um away (193 ps of wire, -56.5 ps after the
-# route stage's repair in run r11), while the same net in run r10 passed
-# by 1.5 ps. Repeaters stand on the net's route from its load back toward
-# its driver, first along the load's row and then along the driver's
-# column, never over a partition.
-proc top_long_net_repeaters {margin log} {
-  set block [ord::get_db_block]
-  set span [dbu $::env(REPEATER_SPAN)]
-  set pitch [dbu $::env(REPEATER_PITCH)]
-  set partitions {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend partitions [$inst getBBox]
-    }
-  }
-  set done [dict create]
-  set count 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-                      -slack_max $margin -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-      if {![sta::Pin_is_driver $pin] || [sta::is_clock_src $pin]} {
-        continue
-      }
-      set sta_net [get_nets -quiet -of_objects $pin]
-      if {$sta_net eq ""} {
-        continue
-      }
-      set net [sta::sta_to_db_net $sta_net]
-      if {$net eq "NULL" || [dict exists $done [$net getName]] || [$net isDoNotTouch] ||
-          [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-        continue
-      }
-      dict set done [$net getName] 1
-      set ends {}
-      foreach term [concat [$net getITerms] [$net getBTerms]] {
-        set box [$term getBBox]
-        lappend ends [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-          [expr {[string match *ITerm* $term] ? [$term isOutputSignal] : [$term getIoType] eq "INPUT"}]
-      }
-      if {[lindex $ends 2]} {
-        lassign $ends from_x from_y - to_x to_y -
-      } else {
-        lassign $ends to_x to_y - from_x from_y -
-      }
-      set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-      if {$length <= $span} {
-        continue
-      }
-      # points from the load back to the driver
-      set points {}
-      set steps [expr {int(ceil(double($length) / $pitch))}]
-      for {set step 1} {$step < $steps} {incr step} {
-        set walked [expr {$step * $length / $steps}]
-        set along [expr {abs($to_x - $from_x)}]
-        if {$walked <= $along} {
-          set x [expr {$to_x + ($from_x > $to_x ? $walked : -$walked)}]
-          set y $to_y
-        } else {
-          set x $from_x
-          set rest [expr {$walked - $along}]
-          set y [expr {$to_y + ($from_y > $to_y ? $rest : -$rest)}]
-        }
-        set inside 0
-        foreach box $partitions {
-          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-            set inside 1
-          }
-        }
-        if {!$inside} {
-          lappend points [list $x $y]
-        }
-      }
-      set target $net
-      foreach point $points {
-        set buffer_name eco_repeater_$count
-        insert_buffer -net [$target getName] -buffer_cell $::env(REPEATER_CELL) \
-          -location [list [um [lindex $point 0]] [um [lindex $point 1]]] -buffer_name $buffer_name
-        set buffer [$block findInst $buffer_name]
-        foreach iterm [$buffer getITerms] {
-          if {[$iterm isInputSignal]} {
-            set target [$iterm getNet]
-          }
-        }
-        incr count
-      }
-    }
-  }
-  puts $log [format "repeaters    %d on long nets of paths under %s ps" $count $margin]
-}
-
 # Sign-off wants a buffer or an inverter between logic and every output
 # port: scan_out[3] and scan_out[6] met a register directly in the top's
 # sign-off run (run r06).
@@ -347,9 +255,6 @@ if {$eco_top} {
   top_port_buffers $log
 }
 repair_design -slew_margin $slew_margin
-if {$eco_top} {
-  top_long_net_repeaters $setup_margin $log
-}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {$eco_top} {
   repair_top_hold $hold_margin $log

@@ -82,6 +82,50 @@ foreach inst [$block getInsts] {
 }
 set registers [lsort -integer -index 0 [lsort -integer -index 1 $registers]]
 
+# A chain through a partition starts and ends on a top register next to
+# its scan pins. The pins are in the north-east corner, and a port's 550
+# ps budget left too little for the wire from there to lane 0's scan input
+# (-56.5 ps after the route stage's repair in run r11, +1.5 ps in run r10)
+# and from lane 0's share of the spine back to the scan output, where a
+# register has the whole cycle.
+set scan_ins  [port_bits scan_in]
+set scan_outs [port_bits scan_out]
+
+proc take_nearest {bterm} {
+  upvar registers registers
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach entry $registers {
+    lassign [[lindex $entry 2] getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set inst [lindex $registers $best 2]
+  set registers [lreplace $registers $best $best]
+  return $inst
+}
+
+set heads {}
+set tails {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  if {[llength [lindex $chain_starts $chain]]} {
+    lappend heads [take_nearest [$block findBTerm [lindex $scan_ins $chain]]]
+    lappend tails [take_nearest [$block findBTerm [lindex $scan_outs $chain]]]
+    lset partition_lengths $chain [expr {[lindex $partition_lengths $chain] + 2}]
+  } else {
+    lappend heads {}
+    lappend tails {}
+  }
+}
+
 # Each chain's share of top registers fills it up to a common length, the
 # shortest that takes every register, so the longest chain is as short as
 # the partitions allow.
@@ -126,8 +170,6 @@ proc chain_order {registers} {
   return $order
 }
 
-set scan_ins  [port_bits scan_in]
-set scan_outs [port_bits scan_out]
 set next 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set above {}
@@ -140,12 +182,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
       lappend above $inst
     }
   }
-  set slice [concat [chain_order $above] [chain_order $strip]]
+  set slice [concat [chain_order $above] [chain_order $strip] [lindex $tails $chain]]
   incr next [lindex $shares $chain]
 
   # The chain enters the top after its partition, or at its scan_in pin.
+  # The head register takes the scan_in pin from the partition's input.
   set start [lindex $chain_starts $chain]
   if {[llength $start]} {
+    set head [lindex $heads $chain]
+    set partition_input [[$block findInst [lindex $start 0]] findITerm [string map {scan_out scan_in} [lindex $start 1]]]
+    set pin_net [$partition_input getNet]
+    $partition_input disconnect
+    set input [$head findITerm SI]
+    $input disconnect
+    $input connect $pin_net
+    $partition_input connect [[$head findITerm QN] getNet]
     set previous [[[$block findInst [lindex $start 0]] findITerm [lindex $start 1]] getNet]
   } else {
     set bterm [$block findBTerm [lindex $scan_ins $chain]]
@@ -172,7 +223,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $left rename "scan_chain${chain}_inner"
   }
   $bterm connect $previous
-  puts "chain $chain: [lindex $partition_lengths $chain] partition and [llength $slice] top registers, [llength $strip] in the strip"
+  puts "chain $chain: [lindex $partition_lengths $chain] partition and top registers at its pins, [llength $slice] more top registers, [llength $strip] in the strip"
 }
 
 # The RTL's tie on scan_out[7:6] is left without a load.
