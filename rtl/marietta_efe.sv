@@ -77,7 +77,6 @@ module marietta_efe
   logic [LINKS-1:0]                  lane_rx_credit;
   logic [LINKS-1:0][15:0]            lane_ack_interval;
   logic [LINKS-1:0]                  lane_restart;
-  logic [LINKS-1:0]                  link_closed;
   logic [LINKS-1:0]                  lane_rel_push;
   logic [LINKS-1:0]                  lane_rel_pop;
   logic [LINKS-1:0][WORD_BITS-1:0]   lane_rel_data;
@@ -333,7 +332,7 @@ module marietta_efe
     top_ack_station u_ack_station (
       .clk                  (clk),
       .rst_n                (core_rst_n),
-      .closed               (link_closed[link]),
+      .restart              (lane_restart[link]),
       .lane_ack_cum         (lane_ack_cum[link]),
       .lane_ack_flags       (lane_ack_flags[link]),
       .lane_ack_req         (lane_ack_req[link]),
@@ -398,7 +397,6 @@ module marietta_efe
     .counter          (counter),
     .ack_interval     (lane_ack_interval),
     .restart          (lane_restart),
-    .closed           (link_closed),
     .egress_limit     (egress_limit),
     .response_waiting (response_waiting),
     .response_word    (response_word),

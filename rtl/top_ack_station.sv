@@ -6,7 +6,7 @@ module top_ack_station
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   closed,
+  input  logic                   restart,
 
   // from the lane
   input  logic [15:0]            lane_ack_cum,
@@ -30,9 +30,11 @@ module top_ack_station
 );
 
   // pulses
-  // Nothing passes while the link is closed, so that a flit of the old
-  // stream that reaches the closed lane cannot move efe_tx's acknowledgment
-  // or ask for an acknowledgment-only flit.
+  // Nothing passes while the lane is held in restart, so that a flit of
+  // the old stream that reaches a closed link cannot move efe_tx's
+  // acknowledgment or ask for an acknowledgment-only flit. The restart
+  // outlasts the closed flag by a cycle, which covers a flit that arrives
+  // in the cycle of the opening packet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_req         <= 1'b0;
@@ -41,10 +43,10 @@ module top_ack_station
       peer_sack_valid <= 1'b0;
     end
     else begin
-      ack_req         <= lane_ack_req & ~closed;
-      ack_urgent      <= lane_ack_urgent & ~closed;
-      peer_ack_valid  <= lane_peer_ack_valid & ~closed;
-      peer_sack_valid <= lane_peer_sack_valid & ~closed;
+      ack_req         <= lane_ack_req & ~restart;
+      ack_urgent      <= lane_ack_urgent & ~restart;
+      peer_ack_valid  <= lane_peer_ack_valid & ~restart;
+      peer_sack_valid <= lane_peer_sack_valid & ~restart;
     end
   end
 

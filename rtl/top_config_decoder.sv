@@ -21,7 +21,6 @@ module top_config_decoder
   // configured registers
   output logic [LINKS-1:0][15:0] ack_interval,
   output logic [LINKS-1:0]       restart,
-  output logic [LINKS-1:0]       closed,
   output logic [1:0][7:0]        egress_limit,
 
   // counter read response
@@ -54,6 +53,7 @@ module top_config_decoder
   logic [3:0]  response_index;
   logic [15:0] response_value;
   logic [15:0] selected_counter;
+  logic [LINKS-1:0] closed;
   logic        reject_seen;
   logic [15:0] reject_count;
 
