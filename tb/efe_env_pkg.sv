@@ -31,6 +31,13 @@ package efe_env_pkg;
   localparam int RESTART_TX_PIN       = 6;
   localparam int RESTART_CUM_PIN      = 10;
 
+  // A closed link drops every flit on linkI_rx from t + 4 of the closing
+  // packet up to t' of the opening one. Its transmitter sends no data from
+  // t + 6, and from t + 10 at most one acknowledgment-only flit, which a
+  // request from before the close leaves behind.
+  localparam int CLOSED_ACK_PIN       = 10;
+  localparam longint STILL_CLOSED     = 64'h7FFF_FFFF_FFFF_FFFF;
+
   // A lowered ack_interval reaches the lane by cycle w + 4 and fires at
   // once, and the urgent flit then takes the release-to-pin path.
   localparam int INTERVAL_PIN_LIMIT   = 11;
@@ -244,6 +251,11 @@ package efe_env_pkg;
     int                 restart_wait_worst;
     int                 peer_replays [LINK_COUNT];
     longint             first_rx_flit [LINK_COUNT];
+    bit                 link_closed [LINK_COUNT];
+    longint             closed_cycle [LINK_COUNT];
+    longint             closed_until [LINK_COUNT];
+    int                 closed_ack_flits [LINK_COUNT];
+    longint             closed_drops [LINK_COUNT];
 
     // neighbours
     efe_fabric          up         [LINK_COUNT];
@@ -432,6 +444,11 @@ package efe_env_pkg;
         tx_ack_flits[link]       = 0;
         peer_replays[link]       = 0;
         first_rx_flit[link]      = -1;
+        link_closed[link]        = 0;
+        closed_cycle[link]       = -1;
+        closed_until[link]       = -1;
+        closed_ack_flits[link]   = 0;
+        closed_drops[link]       = 0;
         ack_probe_armed[link]    = 0;
         ack_probe_deadline[link] = 0;
         ack_only_deadline[link]  = 0;
@@ -725,6 +742,7 @@ package efe_env_pkg;
           restart_old_tx[link] = int'(cycle - restart_cycle[link]);
         end
       end
+      check_closed_tx(link, flit);
 
       // every flit carries the lane's latest cumulative acknowledgment
       check_cum(link, cum);
@@ -789,6 +807,51 @@ package efe_env_pkg;
         efe_log::error($sformatf("link %0d: acknowledges %0d, but flit %0d never arrived", link, cum, state.contiguous));
       end
       state.last_cum = cum;
+    endfunction
+
+    // closed transmitter, judged whether or not the fabric drops its flits
+    function void check_closed_tx(int link, flit_t flit);
+      longint since;
+      if (closed_cycle[link] < 0 || cycle > closed_until[link]) begin
+        return;
+      end
+      since = cycle - closed_cycle[link];
+      if (!flit_is_ack_only(flit)) begin
+        if (since >= RESTART_TX_PIN) begin
+          efe_log::error($sformatf("link %0d: data flit %0d sent in cycle t + %0d of the packet that closed the link in cycle %0d",
+                                   link, flit_seq(flit), since, closed_cycle[link]));
+        end
+        return;
+      end
+      if (since < CLOSED_ACK_PIN) begin
+        return;
+      end
+      closed_ack_flits[link]++;
+      if (closed_ack_flits[link] > 1) begin
+        efe_log::error($sformatf("link %0d: acknowledgment-only flit %0d since cycle t + %0d of the packet that closed the link in cycle %0d, at most 1 allowed",
+                                 link, closed_ack_flits[link], CLOSED_ACK_PIN, closed_cycle[link]));
+      end
+      else if (flit_flags(flit) != '0) begin
+        efe_log::error($sformatf("link %0d: acknowledgment-only flit in cycle t + %0d of the close carries selective flags %h, the closed lane holds none",
+                                 link, since, flit_flags(flit)));
+      end
+    endfunction
+
+    // A flit between t' and t' + 4 of the opening packet may meet either
+    // lane, so the tests place none there.
+    function bit closed_drop(int link);
+      if (closed_cycle[link] < 0 || cycle < closed_cycle[link] + RESTART_RX_PIN) begin
+        return 0;
+      end
+      if (cycle <= closed_until[link]) begin
+        return 1;
+      end
+      if (cycle < closed_until[link] + RESTART_RX_PIN) begin
+        efe_log::error($sformatf("bench: flit on link %0d receive in cycle t' + %0d of the packet that opened the link in cycle %0d",
+                                 link, cycle - closed_until[link], closed_until[link]));
+        return 1;
+      end
+      return 0;
     endfunction
 
     // restart of the engine's end, in the cycles the pins show it
@@ -1313,6 +1376,12 @@ package efe_env_pkg;
         $display("TRACE %0d rx  link %0d tag %h seq %0d cum %0d flags %h", cycle, link, flit[47:32], flit_seq(flit), cum, flit_flags(flit));
       end
 
+      // dropped whole by a closed link, credit aside
+      if (closed_drop(link)) begin
+        closed_drops[link]++;
+        return;
+      end
+
       // the transmitter takes an acknowledgment 1 to 2^15 - 1 ahead
       if (seq_ahead(cum, state.held_ack)) begin
         state.held_ack       = cum;
@@ -1514,6 +1583,9 @@ package efe_env_pkg;
         record.link          = link;
         record.first_version = start;
       end
+      if (link_closed[record.link] && (port == 0 || cycle > closed_cycle[record.link])) begin
+        efe_log::error($sformatf("bench: event %0d of port %0d taken for link %0d, which is closed", record.id, port, record.link));
+      end
       records[(longint'(port) << 40) | record.id] = record;
       expect_link[port * LINK_COUNT + record.link].push(record.id);
     endfunction
@@ -1574,8 +1646,13 @@ package efe_env_pkg;
             restart_cycle[index]   = cycle;
             restart_due[index]     = cycle + RESTART_TX_PIN;
           end
-          if (accepted && link_blocked[index] == 0) begin
+          // Opening a closed link needs no blocked fabric, because the
+          // closed window has already dropped the old stream.
+          if (accepted && link_blocked[index] == 0 && !(link_closed[index] && !value[0])) begin
             efe_log::error($sformatf("bench: link %0d restarted without being blocked", index));
+          end
+          if (accepted) begin
+            close_or_open(int'(index), value[0]);
           end
         end
         CMD_READ_COUNTER: begin
@@ -1602,6 +1679,19 @@ package efe_env_pkg;
       if (!accepted) begin
         counted[0].push(cycle);
       end
+    endfunction
+
+    // A close of a link already closed keeps the window that it started.
+    function void close_or_open(int link, bit closing);
+      if (closing && !link_closed[link]) begin
+        closed_cycle[link]     = cycle;
+        closed_until[link]     = STILL_CLOSED;
+        closed_ack_flits[link] = 0;
+      end
+      else if (!closing && link_closed[link]) begin
+        closed_until[link] = cycle;
+      end
+      link_closed[link] = closing;
     endfunction
 
     // =========================================================================
