@@ -1747,6 +1747,314 @@ module marietta_efe_tb;
   endtask
 
   // ===========================================================================
+  // Old stream against a closed link
+  // ===========================================================================
+  function automatic longint link_flits(int link);
+    return env.tx_data_flits[link] + env.tx_ack_flits[link];
+  endfunction
+
+  // flit of a peer, placed by the test, with its event told apart by serial
+  function automatic flit_t placed_flit(int link, int unsigned seq, int unsigned cum, int serial);
+    event_t body;
+    body[111:104] = MARK_PEER | 8'(link);
+    body[103:96]  = 8'hDD;
+    body[95:64]   = 32'hD000 + serial;
+    body[63:0]    = env.random.wide();
+    return flit_make(body, 16'h0400 + link, seq, cum);
+  endfunction
+
+  function automatic word_t egress_word(flit_t flit);
+    return {flit[47:32], flit[159:48]};
+  endfunction
+
+  task automatic present_at(int link, flit_t flit, longint when);
+    if (env.cycle >= when) begin
+      efe_log::error($sformatf("bench: cycle %0d for a flit on link %0d receive has passed", when, link));
+      return;
+    end
+    while (env.cycle < when - 1) begin
+      tick();
+    end
+    env.rx_control[link].enqueue(flit);
+    tick();
+    if (!env.rx_valid[link] || env.rx_flit[link] != flit) begin
+      efe_log::error($sformatf("bench: the placed flit is not on link %0d receive in cycle %0d", link, when));
+    end
+  endtask
+
+  // The opening RESTART_LINK and a flit on linkI_rx in the same cycle t'.
+  // Ready is high on an idle sched0_in, so both go out in the next cycle.
+  task automatic open_with_flit(int link, flit_t flit, output longint open);
+    env.send_config(CMD_RESTART_LINK, link, 0);
+    env.rx_control[link].enqueue(flit);
+    tick();
+    open = env.restart_cycle[link];
+    if (open != env.cycle || !env.rx_valid[link] || env.rx_flit[link] != flit) begin
+      efe_log::error($sformatf("bench: opening RESTART_LINK of link %0d taken in cycle %0d, the placed flit not in the same cycle %0d",
+                               link, open, env.cycle));
+    end
+  endtask
+
+  // Link 1's peer acknowledged 4 of flits 0 to 9, and its acknowledgment
+  // of 9 comes in cycle t + 21 of the close. A transmitter that took it
+  // would hold A = 9 against N = 0, and so would hold the new events back
+  // and replay flit 10 after replay_timeout.
+  task automatic oldstream_ack();
+    longint close;
+    longint open;
+    longint flits;
+    longint data;
+    int     timeout;
+    env.send_config(CMD_FLOW_WRITE, 1, flow_value(16'h0101, 1, 0, 1));
+    wait_ingress(100);
+    cycles(20);
+    timeout = env.replay_timeout[1].most(env.cycle, env.emerged0);
+
+    // old stream
+    env.peer[1].silent = 1;
+    for (int index = 0; index < 10; index++) begin
+      void'(env.send_event(0, 1));
+    end
+    wait_link_sent(1, 200);
+    cycles(20);
+    env.rx_control[1].enqueue(ack_only_make(4, '0));
+    cycles(20);
+    if (env.view[1].next_seq != 10 || env.view[1].held_ack != 4) begin
+      efe_log::error($sformatf("link 1: flits 0 to %0d sent and %0d acknowledged before the close, 9 and 4 expected",
+                               seq_add(env.view[1].next_seq, -1), env.view[1].held_ack));
+    end
+
+    // close, drain, open
+    env.link_blocked[1] = 1;
+    env.send_config(CMD_RESTART_LINK, 1, 1);
+    wait_restart(1, 100, close);
+    if (close < 0) begin
+      return;
+    end
+    flits = link_flits(1);
+    present_at(1, ack_only_make(9, '0), close + 21);
+    cycles(10);
+    env.restart_link_models(1);
+    cycles(200);
+    if (link_flits(1) != flits) begin
+      efe_log::error($sformatf("link 1: %0d flits on link1_tx while closed, with nothing due at the close", link_flits(1) - flits));
+    end
+    env.send_config(CMD_RESTART_LINK, 1, 0);
+    wait_restart(1, 100, open);
+
+    // new stream
+    flits = link_flits(1);
+    data  = env.tx_data_flits[1];
+    void'(env.send_event(0, 1));
+    void'(env.send_event(1, 1));
+    void'(env.send_event(0, 1));
+    wait_link_sent(1, 200);
+    cycles(2 * timeout + 200);
+    if (env.view[1].next_seq != 3 || env.tx_data_flits[1] - data != 3 || link_flits(1) - flits != 3) begin
+      efe_log::error($sformatf("link 1: %0d flits on link1_tx in %0d cycles after the open, new flits up to %0d, flits 0 to 2 alone expected",
+                               link_flits(1) - flits, env.cycle - open, seq_add(env.view[1].next_seq, -1)));
+    end
+    if (env.view[1].held_ack != 2 || env.view[1].replays != 0) begin
+      efe_log::error($sformatf("link 1: acknowledgment %0d and %0d replays after the open, 2 and none expected",
+                               env.view[1].held_ack, env.view[1].replays));
+    end
+    wait_until_quiet(1, 500);
+  endtask
+
+  // Link 0's peer sent flits 0 to 9, and its replayed copy of flit 3 comes
+  // in cycle t + 21 of the close. A lane that took it would hold the old
+  // event in slot 3 and flag it on link0_tx.
+  task automatic oldstream_data();
+    flit_t  copy;
+    bit     found;
+    longint start;
+    longint close;
+    longint open;
+    longint flits;
+    longint events;
+    env.peer[0].rate   = 1000;
+    env.peer[0].budget = 10;
+    found = 0;
+    start = env.cycle;
+    while ((!found || !env.link_quiet(0)) && env.cycle - start < 500) begin
+      tick();
+      if (env.rx_valid[0] && !flit_is_ack_only(env.rx_flit[0]) && flit_seq(env.rx_flit[0]) == 3) begin
+        copy  = env.rx_flit[0];
+        found = 1;
+      end
+    end
+    if (!found || !env.link_quiet(0) || env.lane_events[0] != 10) begin
+      efe_log::error($sformatf("link 0: %0d of the peer's flits 0 to 9 delivered and acknowledged before the close", env.lane_events[0]));
+      return;
+    end
+    cycles(50);
+
+    // close, drain, open
+    env.link_blocked[0] = 1;
+    env.peer[0].silent  = 1;
+    env.send_config(CMD_RESTART_LINK, 0, 1);
+    wait_restart(0, 100, close);
+    if (close < 0) begin
+      return;
+    end
+    flits = link_flits(0);
+    present_at(0, copy, close + 21);
+    cycles(10);
+    env.restart_link_models(0);
+    cycles(200);
+    if (link_flits(0) != flits) begin
+      efe_log::error($sformatf("link 0: %0d flits on link0_tx while closed, with nothing due at the close", link_flits(0) - flits));
+    end
+    if (env.rx_control[0].credits != RX_CREDITS) begin
+      efe_log::error($sformatf("link 0: %0d of %0d receive credits back after the old flit was dropped", env.rx_control[0].credits, RX_CREDITS));
+    end
+    env.send_config(CMD_RESTART_LINK, 0, 0);
+    wait_restart(0, 100, open);
+
+    // new stream
+    events = env.lane_events[0];
+    env.peer[0].rate   = 1000;
+    env.peer[0].budget = 6;
+    wait_until_quiet(0, 500);
+    if (env.lane_events[0] - events != 6 || env.expect_egress[0].size() != 0) begin
+      efe_log::error($sformatf("lane 0: %0d events delivered after the open, %0d still expected, the peer's new 0 to 5 alone expected",
+                               env.lane_events[0] - events, env.expect_egress[0].size()));
+    end
+    read_counter(2);
+  endtask
+
+  // Edges of the closed window on link 2. An acknowledgment request waits
+  // for a transmit credit at the close. An old flit 0 in cycle t + 4 of
+  // the close carries acknowledgment 9 and stays past replay_timeout. At
+  // the open, flit 0 in cycle t' is dropped and flit 0 in t' + 4 is taken.
+  task automatic oldstream_edges();
+    flit_t  first;
+    flit_t  late;
+    flit_t  taken;
+    longint close;
+    longint open;
+    longint data;
+    longint acks;
+    longint first_ack;
+    longint events;
+    int     timeout;
+    env.send_config(CMD_FLOW_WRITE, 2, flow_value(16'h0222, 2, 0, 1));
+    wait_ingress(100);
+    cycles(20);
+    timeout = env.replay_timeout[2].most(env.cycle, env.emerged0);
+    env.link_blocked[2] = 1;
+    env.peer[2].silent  = 1;
+
+    // every transmit credit in use, then a release to acknowledge
+    env.tx_control[2].hold = 1;
+    for (int index = 0; index < 8; index++) begin
+      void'(env.send_event(0, 2));
+    end
+    wait_link_sent(2, 200);
+    first = placed_flit(2, 0, 16'hFFFF, 0);
+    env.rx_control[2].enqueue(first);
+    env.expect_egress[2].push(egress_word(first));
+    cycles(40);
+    if (env.tx_control[2].in_use != 8 || env.expect_egress[2].size() != 0) begin
+      efe_log::error($sformatf("link 2: %0d transmit credits in use and %0d events waiting at the close, 8 and 0 expected",
+                               env.tx_control[2].in_use, env.expect_egress[2].size()));
+    end
+
+    // closed past replay_timeout, the credits back from t + 30
+    env.send_config(CMD_RESTART_LINK, 2, 1);
+    wait_restart(2, 100, close);
+    if (close < 0) begin
+      return;
+    end
+    data      = env.tx_data_flits[2];
+    acks      = env.tx_ack_flits[2];
+    first_ack = -1;
+    events    = env.lane_events[2];
+    present_at(2, placed_flit(2, 0, 9, 1), close + RESTART_RX_PIN);
+    while (env.cycle < close + timeout + 200) begin
+      tick();
+      if (env.cycle == close + 30) begin
+        env.tx_control[2].hold = 0;
+      end
+      if (first_ack < 0 && env.tx_ack_flits[2] != acks) begin
+        first_ack = env.cycle;
+      end
+    end
+    if (env.tx_data_flits[2] != data || env.tx_ack_flits[2] - acks > 1 || env.lane_events[2] != events) begin
+      efe_log::error($sformatf("link 2: %0d data and %0d acknowledgment-only flits sent and %0d events delivered in %0d closed cycles, at most 1 acknowledgment-only flit expected",
+                               env.tx_data_flits[2] - data, env.tx_ack_flits[2] - acks, env.lane_events[2] - events, env.cycle - close));
+    end
+    else if (first_ack >= 0) begin
+      efe_log::note($sformatf("link 2: the waiting acknowledgment-only flit left in cycle t + %0d of the close, transmit credits back from t + 30",
+                              first_ack - close));
+    end
+    else begin
+      efe_log::note("link 2: no acknowledgment-only flit after the close, transmit credits back from t + 30");
+    end
+    if (env.rx_control[2].credits != RX_CREDITS) begin
+      efe_log::error($sformatf("link 2: %0d of %0d receive credits back after the old flit was dropped", env.rx_control[2].credits, RX_CREDITS));
+    end
+
+    late  = placed_flit(2, 0, 16'hFFFF, 2);
+    taken = placed_flit(2, 0, 16'hFFFF, 3);
+    open_with_flit(2, late, open);
+    env.expect_egress[2].push(egress_word(taken));
+    present_at(2, taken, open + RESTART_RX_PIN);
+    void'(env.send_event(0, 2));
+    void'(env.send_event(0, 2));
+    wait_link_sent(2, 200);
+    cycles(40);
+    if (env.expect_egress[2].size() != 0 || env.lane_events[2] - events != 1 || env.view[2].next_seq != 2) begin
+      efe_log::error($sformatf("link 2: %0d events delivered and %0d new flits sent after the open, flit 0 of cycle t' + %0d and flits 0 and 1 expected",
+                               env.lane_events[2] - events, env.view[2].next_seq, RESTART_RX_PIN));
+    end
+    env.rx_control[2].enqueue(ack_only_make(1, '0));
+    cycles(40);
+
+    // both ends back to flit 0
+    env.send_config(CMD_RESTART_LINK, 2, 0);
+    wait_restart(2, 100, close);
+    cycles(20);
+    env.restart_link_models(2);
+    drain(3000);
+    read_counter(4);
+  endtask
+
+  task automatic test_oldstream();
+    oldstream_ack();
+    fresh_reset();
+    oldstream_data();
+    fresh_reset();
+    oldstream_edges();
+  endtask
+
+  // The acknowledgment of a flit in cycle t' of the opening packet must not
+  // reach efe_tx either. The RTL still passes it, and the new event then
+  // waits behind A = 9 against N = 0, so this test is left out of the bench
+  // runs.
+  task automatic test_openedge();
+    longint close;
+    longint open;
+    env.send_config(CMD_FLOW_WRITE, 2, flow_value(16'h0222, 2, 0, 1));
+    wait_ingress(100);
+    cycles(20);
+    env.link_blocked[2] = 1;
+    env.peer[2].silent  = 1;
+    env.send_config(CMD_RESTART_LINK, 2, 1);
+    wait_restart(2, 100, close);
+    cycles(100);
+    open_with_flit(2, ack_only_make(9, '0), open);
+    cycles(20);
+    env.restart_link_models(2);
+    void'(env.send_event(0, 2));
+    wait_link_sent(2, 200);
+    if (env.view[2].next_seq != 1) begin
+      efe_log::error($sformatf("link 2: the event after the open was not sent, the acknowledgment 9 of the flit in cycle t' = %0d reached efe_tx", open));
+    end
+    drain(3000);
+  endtask
+
+  // ===========================================================================
   // Blocked head repeats
   // ===========================================================================
   // pin cycles of the next acknowledgment-only flits on the link
@@ -2184,20 +2492,22 @@ module marietta_efe_tb;
       wait_reset();
 
       case (test_name)
-        "inorder":  test_inorder();
-        "disorder": test_disorder();
-        "loss":     test_loss();
-        "sack":     test_sack();
-        "config":   test_config();
-        "reset":    test_reset();
-        "restart":  test_restart();
-        "stuck":    test_stuck();
-        "stall":    test_stall();
-        "interval": test_interval();
-        "ingress":  test_ingress();
-        "twolane":  test_twolane();
-        "workload": test_workload();
-        default:    efe_log::error($sformatf("unknown test %s", test_name));
+        "inorder":   test_inorder();
+        "disorder":  test_disorder();
+        "loss":      test_loss();
+        "sack":      test_sack();
+        "config":    test_config();
+        "reset":     test_reset();
+        "restart":   test_restart();
+        "stuck":     test_stuck();
+        "oldstream": test_oldstream();
+        "openedge":  test_openedge();
+        "stall":     test_stall();
+        "interval":  test_interval();
+        "ingress":   test_ingress();
+        "twolane":   test_twolane();
+        "workload":  test_workload();
+        default:     efe_log::error($sformatf("unknown test %s", test_name));
       endcase
 
       if (!env.drained()) begin
