@@ -58,7 +58,7 @@
       "+test=sack +sack=128 +seed=5",
       "+test=config +seed=6",
       "+test=reset +seed=7",
-      "+test=restart,stuck +seed=8,13",
+      "+test=restart,stuck,oldstream +seed=8,13,15",
       "+test=stall,interval +seed=9,14",
       "+test=ingress +seed=10",
       "+test=twolane +seed=11",
