@@ -1795,6 +1795,18 @@ module marietta_efe_tb;
     end
   endtask
 
+  // A close leaves the other three links running, so their peers keep
+  // sending across it. One that reached the wrong lane would restart it
+  // under its peer's stream.
+  task automatic others_send(int link, int rate);
+    for (int other = 0; other < LINK_COUNT; other++) begin
+      if (other != link) begin
+        env.peer[other].rate   = rate;
+        env.peer[other].budget = rate > 0 ? -1 : 0;
+      end
+    end
+  endtask
+
   // Link 1's peer acknowledged 4 of flits 0 to 9, and its acknowledgment
   // of 9 comes in cycle t + 21 of the close. A transmitter that took it
   // would hold A = 9 against N = 0, and so would hold the new events back
@@ -1809,6 +1821,7 @@ module marietta_efe_tb;
     wait_ingress(100);
     cycles(20);
     timeout = env.replay_timeout[1].most(env.cycle, env.emerged0);
+    others_send(1, 300);
 
     // old stream
     env.peer[1].silent = 1;
@@ -1858,7 +1871,7 @@ module marietta_efe_tb;
       efe_log::error($sformatf("link 1: acknowledgment %0d and %0d replays after the open, 2 and none expected",
                                env.view[1].held_ack, env.view[1].replays));
     end
-    wait_until_quiet(1, 500);
+    drain(3000);
   endtask
 
   // Link 0's peer sent flits 0 to 9, and its replayed copy of flit 3 comes
@@ -1872,19 +1885,21 @@ module marietta_efe_tb;
     longint open;
     longint flits;
     longint events;
+    others_send(0, 300);
+    events             = env.lane_events[0];
     env.peer[0].rate   = 1000;
     env.peer[0].budget = 10;
     found = 0;
     start = env.cycle;
-    while ((!found || !env.link_quiet(0)) && env.cycle - start < 500) begin
+    while ((!found || !env.link_quiet(0) || env.expect_egress[0].size() > 0) && env.cycle - start < 500) begin
       tick();
       if (env.rx_valid[0] && !flit_is_ack_only(env.rx_flit[0]) && flit_seq(env.rx_flit[0]) == 3) begin
         copy  = env.rx_flit[0];
         found = 1;
       end
     end
-    if (!found || !env.link_quiet(0) || env.lane_events[0] != 10) begin
-      efe_log::error($sformatf("link 0: %0d of the peer's flits 0 to 9 delivered and acknowledged before the close", env.lane_events[0]));
+    if (!found || !env.link_quiet(0) || env.lane_events[0] - events != 10) begin
+      efe_log::error($sformatf("link 0: %0d of the peer's flits 0 to 9 delivered and acknowledged before the close", env.lane_events[0] - events));
       return;
     end
     cycles(50);
@@ -1915,11 +1930,15 @@ module marietta_efe_tb;
     events = env.lane_events[0];
     env.peer[0].rate   = 1000;
     env.peer[0].budget = 6;
-    wait_until_quiet(0, 500);
+    start = env.cycle;
+    while ((!env.link_quiet(0) || env.expect_egress[0].size() > 0) && env.cycle - start < 500) begin
+      tick();
+    end
     if (env.lane_events[0] - events != 6 || env.expect_egress[0].size() != 0) begin
       efe_log::error($sformatf("lane 0: %0d events delivered after the open, %0d still expected, the peer's new 0 to 5 alone expected",
                                env.lane_events[0] - events, env.expect_egress[0].size()));
     end
+    drain(3000);
     read_counter(2);
   endtask
 
@@ -1942,6 +1961,7 @@ module marietta_efe_tb;
     wait_ingress(100);
     cycles(20);
     timeout = env.replay_timeout[2].most(env.cycle, env.emerged0);
+    others_send(2, 300);
     env.link_blocked[2] = 1;
     env.peer[2].silent  = 1;
 
@@ -2021,6 +2041,7 @@ module marietta_efe_tb;
   endtask
 
   task automatic test_oldstream();
+    env.no_replay = 1;
     oldstream_ack();
     fresh_reset();
     oldstream_data();
