@@ -133,10 +133,10 @@ the top-level testbench.
    |       | engine or that sends initial credits, would take   |           |                                                    |                                          |
    |       | the count below zero and wrap it.                  |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
-   | R20   | Section 6 of the interface datasheet asks only     | serious   | The safe order is a condition of use and is not    | ``test=restart``, for a quiet, drained   |
-   |       | that the peer restart and the fabric drain before  |           | enforced by the hardware. An engine that is reset  | link only. A stale flit after a restart  |
-   |       | either end sends again. A stale flit that reaches  |           | holds ``rst_n`` low, so it sends nothing, while    | is not tested.                           |
-   |       | a restarted lane with a sequence number from       |           | the fabric drains and each peer restarts its link  |                                          |
+   | R20   | Section 6 of the interface datasheet asks only     | serious   | The safe order is a condition of use and is not    | ``test=restart`` for a quiet, drained    |
+   |       | that the peer restart and the fabric drain before  |           | enforced by the hardware. An engine that is reset  | link, ``test=oldstream`` for a stale     |
+   |       | either end sends again. A stale flit that reaches  |           | holds ``rst_n`` low, so it sends nothing, while    | acknowledgment and a stale data flit     |
+   |       | a restarted lane with a sequence number from       |           | the fabric drains and each peer restarts its link  | that reach a closed link.                |
    |       | 0 to 255 is taken as new, a stale acknowledgment   |           | to it with ``RESTART_LINK``. Only then does its    |                                          |
    |       | can move A of a restarted transmitter, and a peer  |           | ``rst_n`` rise. To restart one link without a      |                                          |
    |       | that is still replaying keeps the fabric from      |           | reset, both ends stop new events for that link,    |                                          |

@@ -927,12 +927,17 @@ Reset is tested in mid-traffic, three times at the minimum length of 8
 cycles from a random start state, and with an access in the first cycle
 that the neighbours may use, the fourth after ``rst_n`` rises.
 ``RESTART_LINK`` is tested on one link while the others run, once on a
-quiet link and once during a replay. The design has one clock, so there is
-no transfer between clocks to test.
+quiet link and once during a replay. A closed link is tested with an old
+acknowledgment and an old data flit that reach it before it opens, and at
+the edges of its closed window. The design has one clock, so there is no
+transfer between clocks to test.
 
-The testbench has twelve runs, two of which hold a second test. Table 25
-lists them with the other checks and the design review rows that each
-covers.
+The testbench has twelve runs, two of which hold more than one test. Table
+25 lists them with the other checks and the design review rows that each
+covers. A further test, ``test=openedge``, is kept out of the runs because
+it fails on the RTL: the acknowledgment of a flit in cycle t' of the
+opening packet still reaches ``efe_tx``, where section 6 of the interface
+datasheet drops it.
 
 .. table:: Table 25. Runs and review rows
 
@@ -960,6 +965,10 @@ covers.
    ``test=stuck``                restart of a link whose peer is silent at its credit limit,     H1                passes
                                  with the ingress queue full, a restart behind a stalled link,
                                  two restarts back to back (in the run of ``test=restart``)
+   ``test=oldstream``            an old acknowledgment and an old data flit that reach a closed  R20               passes
+                                 link, the edges of the closed window, an acknowledgment-only
+                                 flit left waiting at the close (in the run of
+                                 ``test=restart``)
    ``test=stall``                egress stall without replay, single events in empty queues,     R1, R11           passes
                                  egress credit loop
    ``test=interval``             ``ACK_INTERVAL`` lowered below a lane's count of blocked        H2                passes
