@@ -475,8 +475,10 @@ reaches transmitter ``I``. A flit on ``linkI_rx`` from cycle ``t + 4`` is
 dropped whole and not counted; its receive credit is returned as usual.
 The link stays closed until a ``RESTART_LINK`` for link ``I`` with bit 0
 clear, on the pin in cycle ``t'``, restarts it again and opens it. A flit on
-``linkI_rx`` up to cycle ``t'`` is still dropped, and one from cycle ``t' +
-4`` meets the open lane. A closed transmitter sends no data or replayed
+``linkI_rx`` up to cycle ``t'`` is still dropped whole, and one from cycle
+``t' + 3`` meets the open lane. A flit in cycle ``t' + 1`` or ``t' + 2`` is
+dropped, but its acknowledgment reaches the transmitter, so none may arrive
+then (condition 1 keeps them out). A closed transmitter sends no data or replayed
 flit from cycle ``t + 6``. From cycle ``t + 10`` it sends at most one more
 flit, an acknowledgment-only flit requested before the close, and only
 while a transmit credit is free. An event for a closed link that reaches
