@@ -186,16 +186,30 @@ for {set chain 0} {$chain < 8} {incr chain} {
   incr next [lindex $shares $chain]
 
   # The chain enters the top after its partition, or at its scan_in pin.
-  # The head register takes the scan_in pin from the partition's input.
+  # The head register takes the scan_in pin from the partition's input,
+  # and the buffers that global placement put on the way to that input go.
   set start [lindex $chain_starts $chain]
   if {[llength $start]} {
     set head [lindex $heads $chain]
     set partition_input [[$block findInst [lindex $start 0]] findITerm [string map {scan_out scan_in} [lindex $start 1]]]
-    set pin_net [$partition_input getNet]
+    set net [$partition_input getNet]
     $partition_input disconnect
+    set port_net [[$block findBTerm [lindex $scan_ins $chain]] getNet]
+    while {$net ne $port_net && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] &&
+           [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      set buffer [[$net getFirstOutput] getInst]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          set before [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $before
+    }
     set input [$head findITerm SI]
     $input disconnect
-    $input connect $pin_net
+    $input connect $port_net
     $partition_input connect [[$head findITerm QN] getNet]
     set previous [[[$block findInst [lindex $start 0]] findITerm [lindex $start 1]] getNet]
   } else {
