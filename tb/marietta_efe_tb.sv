@@ -1810,7 +1810,9 @@ module marietta_efe_tb;
   // Link 1's peer acknowledged 4 of flits 0 to 9, and its acknowledgment
   // of 9 comes in cycle t + 21 of the close. A transmitter that took it
   // would hold A = 9 against N = 0, and so would hold the new events back
-  // and replay flit 10 after replay_timeout.
+  // and replay flit 10 after replay_timeout. The drain outlasts
+  // replay_timeout, so that replay would fall inside the closed window
+  // even where the opening packet resets A.
   task automatic oldstream_ack();
     longint close;
     longint open;
@@ -1848,9 +1850,12 @@ module marietta_efe_tb;
     present_at(1, ack_only_make(9, '0), close + 21);
     cycles(10);
     env.restart_link_models(1);
-    cycles(200);
+    while (env.cycle < close + 21 + timeout + 100) begin
+      tick();
+    end
     if (link_flits(1) != flits) begin
-      efe_log::error($sformatf("link 1: %0d flits on link1_tx while closed, with nothing due at the close", link_flits(1) - flits));
+      efe_log::error($sformatf("link 1: %0d flits on link1_tx in %0d closed cycles, with nothing due at the close",
+                               link_flits(1) - flits, env.cycle - close));
     end
     env.send_config(CMD_RESTART_LINK, 1, 0);
     wait_restart(1, 100, open);
