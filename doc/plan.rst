@@ -962,7 +962,8 @@ covers.
    ``test=stuck``                restart of a link whose peer is silent at its credit limit,     H1                passes
                                  with the ingress queue full, a restart behind a stalled link,
                                  two restarts back to back (in the run of ``test=restart``)
-   ``test=oldstream``            an old acknowledgment and an old data flit that reach a closed  R20               passes
+   ``test=oldstream``            an old acknowledgment that reaches a link held closed past      R20               passes
+                                 ``replay_timeout``, an old data flit that reaches a closed
                                  link, the edges of the closed window, an acknowledgment-only
                                  flit left waiting at the close (in the run of
                                  ``test=restart``)
