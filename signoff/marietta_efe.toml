@@ -53,7 +53,7 @@ sources.VSS = [["M9", 17.2, 41.58], ["M9", 17.2, 49.58], ["M9", 22.6, 41.58], ["
 
 # scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_lane*/scan_in" = 0, "u_tx/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL declares the ports only"
+reason = "scan chains are stitched after placement, and a chain through a partition enters it from a top register beside its scan_in pin, which the RTL does not have; with scan_en at 0 a partition's scan input reaches only scan flops in capture, so it is held at 0 on both sides; the RTL declares the ports only"
