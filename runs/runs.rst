@@ -47,6 +47,9 @@ run did not reach the stage that gives the figure.
    r10   3697093  efe_lane      final    +218.4    0        +7.8 (FF)      0         0      1,578
    r10   3697093  efe_tx        eco      +5.2      0        +4.6 (FF)      0         0      5,815
    r10   3697093  marietta_efe  eco      +33.8     0        +0.3 (FF)      0         -      2,404
+   r11a  5f0a82a  marietta_efe  groute   -56.5     -56.5    +4.2 (FF)      0         -      -
+   r11c  130f987  marietta_efe  place    +1.1      0        -              -         -      -
+   r11   86f5c62  marietta_efe  eco      +50.2     0        +6.7 (FF)      0         0      2,410
    ====  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -95,3 +98,9 @@ Records:
   In r10 both partitions are signed off, also with ``--release``; the
   top's row is from its final stage, and its sign-off fails two pins over
   the slew limit (``signoff/pending``).
+* r11: the closed link, in the top alone, on run r10's partitions
+  (``r11-closed-link.rst``, ``r11-top-routed.png``). r11a stopped after
+  its route stage on lane 0's scan input, fed from the north-east corner;
+  r11b was stopped at its clock tree for the opening-cycle fix; r11c's
+  placement reached a head register through global placement's buffers.
+  In r11 every level is signed off, also with ``--release``.

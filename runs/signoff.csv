@@ -26,15 +26,15 @@ efe_tx,synth_cells,29526
 efe_tx,timed_endpoints,32080
 efe_tx,wire_length_um,361600
 marietta_efe,bench_egress_gevents_per_s,1.80018
-marietta_efe,cell_area_um2,2401.69
+marietta_efe,cell_area_um2,2410.35
 marietta_efe,core_area_um2,70947
 marietta_efe,die_area_um2,71350.1
 marietta_efe,excepted_endpoints,0
 marietta_efe,exceptions,1
-marietta_efe,hold_slack_ns,0.005623
+marietta_efe,hold_slack_ns,0.00667
 marietta_efe,period_ns,1.111
-marietta_efe,power_mw,220.754
-marietta_efe,setup_slack_ns,0.017906
-marietta_efe,synth_cells,8943
-marietta_efe,timed_endpoints,21586
-marietta_efe,wire_length_um,409015
+marietta_efe,power_mw,221.193
+marietta_efe,setup_slack_ns,0.05022
+marietta_efe,synth_cells,8978
+marietta_efe,timed_endpoints,21616
+marietta_efe,wire_length_um,413753

@@ -1,0 +1,117 @@
+.. ===========================================================================
+.. r11-closed-link.rst : the closed link laid out and signed off
+.. ===========================================================================
+
+==================================================
+Run r11: the closed link laid out and signed off
+==================================================
+
+Run r11 lays out the revision that closes a link while the fabric drains
+(``RESTART_LINK`` with value bit 0 set, Marietta-EFE interface datasheet,
+section 6) and signs off every level of it. The change is in the top
+alone: the configuration decoder keeps a closed flag per link and holds
+the lane in restart while it is set, and each acknowledgment station
+passes no pulse to ``efe_tx`` while its lane is in restart. The
+partitions' RTL, constraints and flow inputs that reach them did not
+change, so their routed databases of run r10 stand. Two files that they
+read changed only where a partition does not run them: a comment in
+``constraints/efe_tx.sdc``, and the top's procedures in
+``flow/scripts/eco.tcl``. The build clone kept the partitions' stages
+by setting those two files' dates back, and both partitions were signed
+off again on the final testbench. The top was built from synthesis at the
+thread counts of ``flow/signoff.mk``. Four attempts were made.
+
+1 r11a: lane 0's scan input from the north-east corner
+======================================================
+
+The first top (commit 5f0a82a) carried the two ECO fixes for r10's slew
+misses: each transmit bus buffer stands above its register, and a far
+driven partition input over half its slew limit gets a buffer at the pin.
+The route stage's repair could not close one path::
+
+    0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -85.800 | -115.3 | -115.3 | 2 | u_lane0/scan_in
+ final |  2 |  0 |  0 |  0 |  0 | -0.0% | -56.536 |  -56.5 |  -56.5 | 1 | u_lane0/scan_in
+
+``scan_in[0]`` enters in the north-east corner and went straight to lane 0's
+scan input, about 340 um away, inside the port's 550 ps budget. After the
+tree, one buffer drove 235 um of spine to the pin (193 ps of wire, 0.58 ns
+of slew before repair), and the chain's return from lane 0's share of the
+spine to ``scan_out[0]`` read -33.1 ps. Run r10 passed the same path by
+1.5 ps after the same repair, so the path was marginal by construction.
+
+Repeaters at a 60 um pitch on such nets were tried on r10's routed top in
+a scratch folder: on the placement estimate they took the path from -40.6
+to -58.4 ps, because every stage added more delay than the wire it cut, so
+they were not used. The ECO stage of r11a did not run to its end: twice
+the repeater step stopped on faults of its own script.
+
+2 r11b and r11c: registers at the scan pins, and the opening cycle
+==================================================================
+
+Each chain through a partition now starts and ends on a top register
+beside its scan pins (``flow/top/place.tcl``, commit 13a98de). The long
+wires then run between registers with the whole cycle, and each port meets
+only a register a few microns away. r11b was stopped at its clock tree
+when the testbench's ``openedge`` test showed that the acknowledgment of a
+flit in cycle ``t'`` of the opening packet still reached ``efe_tx`` after
+its restart, where the datasheet drops it::
+
+    ERROR cycle 361: link 2: the event after the open was not sent, the acknowledgment 9 of the flit in cycle t' = 141 reached efe_tx
+
+The stations now gate on the lane's restart, which outlasts the closed
+flag by one cycle (commit 130f987), and r11c started from synthesis. Its
+placement showed ``scan_in[0]`` reaching its head register, 5 um from the
+pin, through the six buffers that global placement had put on the way to
+lane 0 (1.1 ps with ideal clocks). The head register now takes the pin's
+own net, and those buffers are removed (commit 86f5c62); r11c was stopped
+and the top placed again.
+
+3 r11: the final build
+======================
+
+.. table:: Table 1. Times of run r11
+
+   ======================================================  ==================
+   Step                                                    End (UTC)
+   ======================================================  ==================
+   top placement from synthesis (14 threads)               20:25
+   top clock tree, route, ECO and final stage              21:21
+   lane sign-off with ``--record`` (1 thread)              21:17
+   top sign-off with ``--record``                          21:42
+   ======================================================  ==================
+
+The route stage ended at -6.7 ps setup on the global routes, with 9.71%
+hold buffers. The ECO stage found no setup miss on its own extraction,
+buffered 309 transmit bus bits and 5 output ports, needed no pin buffer,
+repaired 132 slew pins and routed the top again::
+
+    before       hold wns 2.2 ps (margin 5 ps); 132 pins over the slew limit
+    after        no miss
+
+The top's first full sign-off run passed slack (+50.2 ps SS, +6.7 ps FF),
+electrical (no slew pin over), IR (1.483%), DRC and LVS, and failed three
+checks. ``levels`` found no run of ``efe_tx``'s own on its database, since
+the last one in the build folder had been partial, and ``equiv`` and
+``rtl`` found 7 of 2,179 partition inputs different from the RTL::
+
+    fail macros: 7 of 2179 macro inputs differ from the synthesised netlist: u_tx/scan_in[0], u_tx/scan_in[1], u_tx/scan_in[2], u_lane3/scan_in, u_lane2/scan_in and 2 more
+
+Those are the partitions' scan inputs, now driven by the head registers.
+With ``scan_en`` at 0 they reach only scan flops in capture, so the
+top's configuration holds them at 0 in the functional comparison, as it
+holds ``scan_en``; ``--only equiv,rtl`` then passed both. The chains are
+checked by the project's scan shift simulation.
+
+.. table:: Table 2. Top figures, run r10 against run r11 (sign-off)
+
+   ==========================  ====================  ====================
+   Figure                      r10                   r11
+   ==========================  ====================  ====================
+   setup slack, SS             +33.8 ps (final)      +50.2 ps
+   hold slack, FF              +0.3 ps (final)       +6.7 ps
+   pins over the slew limit    2                     0
+   hold buffers, top's own     9.96%                 9.55%
+   static IR drop, top         not run               1.483%
+   power at the workload       not run               159.67 mW
+   skew of the top's flops     not run               66.7 ps
+   ==========================  ====================  ====================
