@@ -309,18 +309,18 @@ together and laid out anew in run r10. Table 4 gives the findings.
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | H4    | The IR split took the top's figures from any top   | minor     | The split takes the top's figures only from a run  | make checks (ir-split-fault, a hand-made |
    |       | run with an IR figure on the current databases. A  |           | whose levels check passed for every partition, and | top run with ``efe_tx``'s levels item    |
-   |       | top run started before ``efe_tx``'s run had        |           | fails with the reason otherwise.                   | failed); not yet run on a real top run   |
-   |       | finished counted ``efe_tx`` at its Liberty         |           |                                                    | of run r10                               |
+   |       | top run started before ``efe_tx``'s run had        |           | fails with the reason otherwise.                   | failed), and the top run of run r11      |
+   |       | finished counted ``efe_tx`` at its Liberty         |           |                                                    |                                          |
    |       | estimate and failed levels, yet the split passed   |           |                                                    |                                          |
    |       | on it.                                             |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
 
 All twelve runs of the top-level testbench pass on the RTL at commit
-5f01534, and both Murphi models run clean (Marietta-EFE link protocol
-models, section 3). The placed ``efe_tx`` and top at that commit cover R8.
-R9, R10, R13, F3, F9 and G1 are covered by the routed partitions of run
-r06 and the routed top of run r08, through their sign-off runs and the
-project's own checks on their final databases (``make checks``). G2 is
+130f987, and both Murphi models run clean (Marietta-EFE link protocol
+models, section 3). The placed ``efe_tx`` and top cover R8. R9, R10, R13,
+F3, F9 and G1 are covered by the routed partitions of run r10 and the
+routed top of run r11, through their sign-off runs and the project's own
+checks on their final databases (``make checks``). G2 is
 covered by run r05c: the nine-column ``efe_tx`` routed globally with zero
 overflow at placement and after its tree, and in detail with zero
 violations, with the pin plan per column in the specification. R20 is

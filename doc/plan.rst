@@ -181,9 +181,12 @@ have an inverted output and no asynchronous reset, so the reset is
 synchronous throughout and the chains invert. The top has eight chains, a
 lane one and ``efe_tx`` three, as listed in the Marietta-EFE interface
 datasheet, section 1.3. The chains are balanced by length across
-partitions: 20,948 flops over eight chains give 2,619 a chain, which a
-lane's 2,482 and ``efe_tx``'s 2,388 leave room for, and the top's 3,858
-registers fill every chain to 2,618 or 2,619 (run r02).
+partitions. In run r11, 21,120 flops over eight chains give 2,640 a
+chain, which is the length of a lane's 2,482 with its share of the top's
+3,865 registers. A chain through a partition starts and ends on a top
+register beside its scan pins, so that each scan port meets a register a
+few microns away and the wire across the die runs between registers, with
+the whole cycle.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` class cells behind the
 ``efe_clock_gate`` wrapper, with the test enable on ``scan_en``. In shift

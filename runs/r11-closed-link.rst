@@ -77,7 +77,10 @@ and the top placed again.
    top placement from synthesis (14 threads)               20:25
    top clock tree, route, ECO and final stage              21:21
    lane sign-off with ``--record`` (1 thread)              21:17
-   top sign-off with ``--record``                          21:42
+   top sign-off with ``--record``, first run               21:42
+   ``efe_tx`` sign-off with ``--record``                   21:58
+   lane sign-off with ``--release`` (1 thread)             21:58
+   top sign-off with ``--record``                          22:10
    ======================================================  ==================
 
 The route stage ended at -6.7 ps setup on the global routes, with 9.71%
@@ -89,8 +92,7 @@ repaired 132 slew pins and routed the top again::
     after        no miss
 
 The top's first full sign-off run passed slack (+50.2 ps SS, +6.7 ps FF),
-electrical (no slew pin over), IR (1.483%), DRC and LVS, and failed three
-checks. ``levels`` found no run of ``efe_tx``'s own on its database, since
+electrical (no slew pin over), IR, DRC and LVS, and failed three checks. ``levels`` found no run of ``efe_tx``'s own on its database, since
 the last one in the build folder had been partial, and ``equiv`` and
 ``rtl`` found 7 of 2,179 partition inputs different from the RTL::
 
@@ -111,7 +113,16 @@ checked by the project's scan shift simulation.
    hold slack, FF              +0.3 ps (final)       +6.7 ps
    pins over the slew limit    2                     0
    hold buffers, top's own     9.96%                 9.55%
-   static IR drop, top         not run               1.483%
-   power at the workload       not run               159.67 mW
+   static IR drop, top         not run               1.693%
+   power at the workload       not run               221.19 mW
    skew of the top's flops     not run               66.7 ps
    ==========================  ====================  ====================
+
+The second top run, with ``efe_tx``'s own run in place and the scan
+inputs held, passed every check::
+
+    SIGNOFF PASS marietta_efe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its power (221.19 mW) and IR drop (1.693%) take ``efe_tx``'s power from
+that partition's run; the first run, without one, had taken it from the
+Liberty estimate (159.67 mW, 1.483%).

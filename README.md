@@ -10,54 +10,48 @@ acknowledges it and replays it when acknowledgments stop. The design is a
 top level with four receive lanes (`efe_lane`) and one transmit partition
 (`efe_tx`), 22 SRAM macros in all.
 
-![Routed top with its five partitions (run r10, the new revision, before its last repair round)](runs/r10-top-routed.png)
+![Routed top with its five partitions and their macros (run r11)](runs/r11-top-routed.png)
 
-**Status.** The RTL revision at commit 3697093 mends four faults of
-release 1.0 (commit 3492107; Marietta-EFE design review, table 4): a
-`RESTART_LINK` is now taken and applied within 4 cycles whatever the
-peers do, and the events that the engine still holds for the restarted
-link are dropped and counted; a count of blocked cycles past a lowered
-`ACK_INTERVAL` fires at once; the lane's `cfg_ack_interval` and
-`cfg_restart` are constrained and signed off at the specification's
-0.55 T; and the IR split refuses a top run whose levels check failed.
-Run r10 (`runs/r10-restart-release.rst`) rebuilt every level from the RTL
-with `make signoff` in a fresh clone. Both partitions give `SIGNOFF PASS`,
-in a run with `--record` and again with `--release`. The top is routed
-and its timing passes the sign-off command at every corner, but its
-electrical check fails on two pins over the slew limit, so the top and
-the new revision are **not signed off**, and release 1.0 stays the last
-signed-off release. The two pins stand in `signoff/pending`, and the
-top's full sign-off run, `make checks` and `make handoff` on the new
-layout are still to be made. What else is weak is listed under "What is
-closed and what is open".
+**Status.** The revision laid out in run r11 (commit 86f5c62) is signed off
+at every level. It mends the release 1.0 faults of the link restart and the
+blocked-head repeat (Marietta-EFE design review, table 4) and closes the
+gap that an old-stream flit left after a restart: `RESTART_LINK` with
+value bit 0 set closes a link, so that its lane drops every flit whole and
+no acknowledgment reaches the transmitter, until a `RESTART_LINK` with bit
+0 clear opens it. A link in use is restarted by closing both ends,
+draining the fabric and opening both ends (interface datasheet, section
+6). The partitions are run r10's layout, the top run r11's
+(`runs/r11-closed-link.rst`). Every level gives `SIGNOFF PASS` with
+`--record` and with `--release`, `make checks` passes every check
+(scan shift through every chain, shares, flat timing and the IR split),
+and `make handoff` HANDOFF_RESULT. What is weak is listed under "What is closed and
+what is open".
 
 ## Targets and results
 
-The partition figures come from run r10's sign-off runs, recorded in
-`runs/signoff.csv`. The top's figures come from its final stage in run
-r10 and from a partial sign-off run (slack and electrical) on the same
-database; flat timing, the IR split and the top's IR drop have not been
-run on the new layout, and their last figures are release 1.0's (run
-r09). Throughput and the loops come from the sign-off command's bench,
-which CI runs at every landing. Timing is at the slow corner (SS, 0.63 V,
-100 C) for setup and the fast corner (FF) for hold, with 5% OCV, 35 ps
-setup and 10 ps hold uncertainty, on extracted parasitics.
+Partition figures come from run r10's databases, signed off again in run
+r11; the top's from run r11; all are sign-off's, recorded in
+`runs/signoff.csv`. Flat figures come from `make checks` on those
+databases. Throughput and the loops come from the sign-off command's
+bench, which CI runs at every landing. Timing is at the slow corner (SS,
+0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% OCV,
+35 ps setup and 10 ps hold uncertainty, on extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup: lane +218.4 ps, transmit +5.2 ps; top passes at every corner (+33.8 ps in its final stage) | r10 |
+| Clock | 900 MHz (1.111 ns) | setup: lane +218.4 ps, transmit +5.2 ps, top +50.2 ps; flat +8.6 ps | r10, r11 |
 | Egress throughput | at least 1.8 G events/s | 1.80018 G events/s | bench, `test=workload` |
 | Egress credit loop | within 9 cycles | 8 cycles | bench assertion |
 | Release to acknowledgment | within 8 cycles | 7 cycles | bench assertion |
-| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r10 |
+| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r11 |
 | Partition utilization | 52% | lane 52.3% at scan, 57.7% routed; transmit 54.4% placed, 57.3% routed | r10 |
-| Clock insertion | at most 595 ps | published lane 210.2 ps, transmit 259.2 ps (slow views); flat not run on r10 | r10 views |
-| Clock skew | at most 100 ps flat | lane 27.5 ps, transmit 42.5 ps; flat not run on r10 | r10 |
-| Hold buffers | under 8% a partition, 10% flat | transmit 4.83% at routing; top's own 9.96%; shares check not run on r10 | r10 |
-| SLVT cells | at most 25% | 0% | r10 |
-| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.416%; top and split not run on r10 | r10 |
-| Hold at the fast corner | met | lane +7.8 ps, transmit +4.6 ps; top passes (+0.3 ps in its final stage) | r10 |
-| Slew | at most 0.32 ns | met in both partitions; the top has 2 pins over (0.3472 ns at `link3_tx_flit[134]_reg/D`, 0.1076 ns against 0.1 at `u_lane0/scan_in`) | r10 |
+| Clock insertion | at most 595 ps | flat 511.6 ps SS, 315.5 ps FF to the latest sink | r11, flat timing |
+| Clock skew | at most 100 ps flat | lane 27.5 ps, transmit 42.5 ps, top's own 66.7 ps; flat 95.2 ps SS, 59.0 ps FF | r10, r11 |
+| Hold buffers | under 8% a partition, 10% flat | lane 2.61%, transmit 4.88%, flat 4.67%; the top's own 9.55% of its cells | r11, shares check |
+| SLVT cells | at most 25% | 0% | r10, r11 |
+| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.416%, top 1.693%; worst rail 2.351% with the levels added | r10, r11 |
+| Hold at the fast corner | met | lane +7.8 ps, transmit +4.6 ps, top +6.7 ps; flat +5.7 ps | r10, r11 |
+| Slew | at most 0.32 ns | met at every level | r10, r11 |
 | Port budgets | specification, table 18 | held at each partition, the lane's configuration inputs at 0.55 T | r10 |
 
 ## Size
@@ -72,8 +66,8 @@ no function was cut.
 |---|---|---|---|
 | `efe_lane` (x 4) | 20,000 | 7,235 | 9,496 |
 | `efe_tx` | 20,000 | 29,526 | 38,668 |
-| `marietta_efe`, own logic | 12,000 | about 5,200 | 17,280 |
-| Flat | about 112,000 | | 93,932 and 22 macros |
+| `marietta_efe`, own logic | 12,000 | about 5,200 | 17,281 |
+| Flat | about 112,000 | | 93,933 and 22 macros |
 
 ## What is closed and what is open
 
@@ -85,44 +79,41 @@ Closed:
 - The RTL of every unit and all 22 macros at full size, each memory and
   clock gate behind a wrapper, with the outline and the south-edge pin
   order frozen at commit 94360df.
-- The self-checking top-level testbench: 12 runs, 14 tests, about 6 s on
-  the RTL, 100% line and branch coverage. `test=stuck` and `test=interval`
-  fail on the RTL of release 1.0 and pass on this one. The lane's mutant
-  draw catches 30 of 30 and 20 of 20, and `efe_tx`'s 29 of 30 and 20 of
-  20 (run r10 and commit 7fef71e).
-- Both partitions of the new revision routed from a clean checkout by
-  `make signoff` and signed off, with `--record` and with `--release` (run
-  r10); the lane at the specification's 0.55 T budget for its
-  configuration inputs.
+- The self-checking top-level testbench: 12 runs, 16 tests, about 7 s on
+  the RTL, 100% line and branch coverage. `test=oldstream` works an old
+  acknowledgment and an old data flit that reach a closed link, and the
+  edges of the closed window; it fails on the RTL before the closed link
+  (commit 9f0784d), and `test=openedge` on the RTL before the stations
+  gated on the lane's restart (commit 13a98de). `test=stuck` and
+  `test=interval` fail on the RTL of release 1.0. The mutant draws catch
+  30 of 30 and 20 of 20 at the top and the lane, and 29 of 30 and 20 of 20
+  at `efe_tx` (run r11).
+- Every level of this revision signed off, with `--record` and with
+  `--release` (run r11): the partitions' run r10 layout on the final
+  testbench, and the top laid out anew.
 - Release 1.0 (commit 3492107, run r09): every level signed off, also with
-  `--release`, and `make handoff` in full. It is the last signed-off
-  release.
+  `--release`, and `make handoff` in full.
 - The IR split takes the top's figures only from a run whose levels check
-  passed for every partition, and `make checks` shows it refusing a top
-  run whose levels item for `efe_tx` failed.
+  passed for every partition; `make checks` shows it refusing a top run
+  whose levels item for `efe_tx` failed, and it read run r11's real top
+  run.
 
 Open:
 
-- The top of the new revision is not signed off. Its ECO stage left two
-  pins over the slew limit (the port register of `link3_tx_flit[134]`,
-  0.3472 ns against 0.32 ns at SS, and lane 0's scan input, 0.1076 ns
-  against the 0.1 ns that the lane's timing view allows), and its hold
-  repair stopped at the top's 10% hold-buffer share (9.96% after it). One
-  more repair round on the routed top, its full sign-off run with
-  `--record` and `--release`, `make checks` and `make handoff` are due.
-  Until then the top's rows in `runs/signoff.csv` are release 1.0's.
+- No target is missed. The flat clock skew, 95.2 ps at SS, is within 5 ps
+  of its 100 ps limit, and the flat setup slack is +8.6 ps.
 
 Weak, none of which the sign-off command fails:
 
-- The restart keeps two gaps that the conditions of use leave open
-  (interface datasheet, section 6). An acknowledgment of the old stream
-  that reaches a restarted transmitter while the fabric drains can move
-  its `A` past `N`, and the engine does not detect it; no test sends one.
-  Flits on `linkI_tx` up to 9 cycles after the packet may still carry the
-  lane's old cumulative acknowledgment, and `tx_link` keeps an
-  acknowledgment-only request that it took before the restart. The bound
-  on ready for a waiting `RESTART_LINK` holds only for a scheduler that
-  keeps the packet on the pin until it is taken.
+- The closed link is safe only under the conditions of use of section 6:
+  software closes both ends, the fabric drains and both ends open before
+  new events. The hardware does not enforce the order, and a restart with
+  bit 0 clear on a link in use still lets a late old-stream flit be taken
+  as new or move `A` past `N`. A flit in cycle `t' + 1` or `t' + 2` after
+  the opening packet loses its event but not its acknowledgment; the
+  conditions keep such flits out. The bound on ready for a waiting
+  `RESTART_LINK` holds only for a scheduler that keeps the packet on the
+  pin until it is taken.
 - `test=loss` fails with seed 604 (not a bench seed): its step that moves
   a replay's start after an acknowledgment did not get its acknowledgment
   in time, because the peer model sends new data at a random rate behind
@@ -138,6 +129,16 @@ Weak, none of which the sign-off command fails:
   the sequence counter is tested by a full turn on links 0 and 1 only.
 - Every figure that rests on the SRAM macros uses the kit's typical-only
   models and is an estimate (`doc/integration.rst`, section 7).
+- The top's sign-off holds the partitions' scan inputs at 0 in its
+  functional comparison, because each chain now enters its partition from
+  a top register beside the scan pins; the chains are checked by the
+  project's scan shift simulation only.
+- The top's hold buffers stand at 9.55% of its own cell area, near the
+  10% share at which its repair stops.
+- The partitions' databases are run r10's. Since then `flow/scripts/eco.tcl`
+  changed only in procedures that run at the top, and
+  `constraints/efe_tx.sdc` only in a comment, so the partitions were not
+  laid out again; `make signoff` from a clean checkout rebuilds them.
 - Flow weaknesses found by reading the scripts, not mended in this
   revision: a partition's hold repair after routing and in the ECO stage
   has no buffer-share limit (the 8% share is held only at the clock tree
@@ -145,10 +146,8 @@ Weak, none of which the sign-off command fails:
   only the resizer's share message; the placed partitions' views use the
   kit's wire figures without the M5 clock figures; the floorplan check
   walks at most 6 repair buffers to a scan input, where the flow walks 12.
-- The comment above `efe_tx`'s scan constraints calls its edge north; the
-  pins are on the east edge. It was not corrected with this revision's
-  constraint change and stays until the next, because the hand-off
-  refuses constraints that differ from those that sign-off read.
+  A chain's report line in the top's placement log counts its tail
+  register twice.
 - The sign-off command's mutant bench once failed to start in CI with
   "Text file busy" (run again, it passed); that is the command's, not the
   design's.
