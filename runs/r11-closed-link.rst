@@ -81,6 +81,10 @@ and the top placed again.
    ``efe_tx`` sign-off with ``--record``                   21:58
    lane sign-off with ``--release`` (1 thread)             21:58
    top sign-off with ``--record``                          22:10
+   ``efe_tx`` sign-off with ``--release``                  22:22
+   ``make checks``                                         22:28
+   top sign-off with ``--release`` (12 threads)            22:34
+   ``make handoff`` (2 threads)                            22:34
    ======================================================  ==================
 
 The route stage ended at -6.7 ps setup on the global routes, with 9.71%
@@ -126,3 +130,49 @@ inputs held, passed every check::
 Its power (221.19 mW) and IR drop (1.693%) take ``efe_tx``'s power from
 that partition's run; the first run, without one, had taken it from the
 Liberty estimate (159.67 mW, 1.483%).
+
+4 Release runs, project checks and hand-off
+===========================================
+
+Every level then passed its release run::
+
+    SIGNOFF PASS efe_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS efe_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS marietta_efe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make checks`` passed every check on the final databases. The IR split
+read the top's real sign-off run, whose levels check names each
+partition, and passed.
+
+.. table:: Table 3. Project checks of run r11
+
+   ==============================  ==========================================
+   Check                           Result
+   ==============================  ==========================================
+   scan shift                      every chain of both levels shifts clean
+   hold buffers                    lane 2.61%, ``efe_tx`` 4.88%, flat 4.67%
+   SLVT                            0% at every level
+   flat setup, func                +8.6 ps SS, +350.8 ps FF
+   flat hold, func                 +11.0 ps SS, +5.7 ps FF
+   flat insertion, latest sink     511.6 ps SS, 315.5 ps FF
+   flat skew                       95.2 ps SS, 59.0 ps FF
+   flat setup, lane 0's context    +45.2 ps SS
+   IR split, worst rail            2.351% (VDD: top 1.693%, lane 0.658%)
+   ==============================  ==========================================
+
+``make handoff`` wrote every view and its manifest from the three
+sign-off runs, with the flat timing verdicts PASS in both modes at both
+corners. The manifest names commit d3b1037, with ``runs/signoff.csv``
+differing from it by the top's new record, committed next.
+
+5 What failed or went unchecked
+===============================
+
+- The partitions were not laid out again; their databases are run r10's,
+  and two files they read changed in lines that they do not run.
+- The release run of the top ran at 12 threads beside the project's
+  checks, not at the 14 of ``flow/signoff.mk``.
+- ``make signoff`` was not run as one command from a clean checkout: the
+  top was built with its make target in the clone that held run r10's
+  partitions, and each sign-off run was started by hand.
+- The flat clock skew, 95.2 ps at SS, is within 5 ps of its limit.
