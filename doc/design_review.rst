@@ -136,9 +136,9 @@ the top-level testbench.
    | R20   | Section 6 of the interface datasheet asked only    | serious   | ``RESTART_LINK`` with value bit 0 set closes the   | ``test=oldstream``: an old               |
    |       | that the peer restart and the fabric drain before  |           | link: the lane stays in restart and drops every    | acknowledgment and an old data flit      |
    |       | either end sends again, with the drain after the   |           | flit whole, and no acknowledgment or request       | reaching a closed end, then the new      |
-   |       | restarts. A stale flit that reaches a restarted    |           | reaches ``efe_tx``, until a ``RESTART_LINK`` with  | stream from 0; ``test=restart`` for a    |
-   |       | lane with a sequence number from 0 to 255 is taken |           | bit 0 clear opens it. A link in use is closed at   | quiet link                               |
-   |       | as new, a stale acknowledgment can move A of a     |           | both ends, the fabric is drained, and both ends    |                                          |
+   |       | restarts. A stale flit that reaches a restarted    |           | reaches ``efe_tx``, until a ``RESTART_LINK`` with  | stream from 0; ``test=openedge``: an old |
+   |       | lane with a sequence number from 0 to 255 is taken |           | bit 0 clear opens it. A link in use is closed at   | acknowledgment in the opening cycle;     |
+   |       | as new, a stale acknowledgment can move A of a     |           | both ends, the fabric is drained, and both ends    | ``test=restart`` for a quiet link        |
    |       | restarted transmitter past N, and a peer that is   |           | are opened before new events. An engine reset      |                                          |
    |       | still replaying keeps the fabric from draining.    |           | alone holds ``rst_n`` low while its peers close    |                                          |
    |       |                                                    |           | their links and the fabric drains.                 |                                          |
