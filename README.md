@@ -24,9 +24,8 @@ draining the fabric and opening both ends (interface datasheet, section
 (`runs/r11-closed-link.rst`). Every level gives `SIGNOFF PASS` with
 `--record` and with `--release`, `make checks` passes every check
 (scan shift through every chain, shares, flat timing and the IR split),
-and `make handoff`
-writes every view with its manifest. What is weak is listed under "What is closed and
-what is open".
+and `make handoff` writes every view with its manifest. What is weak is
+listed under "What is closed and what is open".
 
 ## Targets and results
 
