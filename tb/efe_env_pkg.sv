@@ -234,6 +234,7 @@ package efe_env_pkg;
     int                 reset_left;
     bit                 reset_scramble;
     bit                 no_replay;
+    bit                 hold_rx_flit;
     int                 link_blocked [LINK_COUNT];
     longint             restart_ordinal [LINK_COUNT];
     longint             restart_cycle [LINK_COUNT];
@@ -398,6 +399,7 @@ package efe_env_pkg;
       reset_left           = 0;
       reset_scramble       = 0;
       no_replay            = 0;
+      hold_rx_flit         = 0;
       trace_link           = -1;
       exact_flags          = 0;
       restart_ready_check  = 0;
@@ -497,11 +499,15 @@ package efe_env_pkg;
       restart_wait_from  = -1;
     endfunction
 
+    // With hold_rx_flit set, each receive bus keeps its last flit while
+    // valid is low, as a link controller may do through a reset.
     function void drive_idle();
       for (int link = 0; link < LINK_COUNT; link++) begin
         rx_valid[link]  = 0;
-        rx_flit[link]   = '0;
         tx_credit[link] = 0;
+        if (!hold_rx_flit) begin
+          rx_flit[link] = '0;
+        end
       end
       for (int port = 0; port < PORT_COUNT; port++) begin
         in_valid[port]   = 0;
