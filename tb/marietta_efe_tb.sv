@@ -1268,6 +1268,177 @@ module marietta_efe_tb;
   endtask
 
   // ===========================================================================
+  // Stored flags across a reset
+  // ===========================================================================
+  localparam int RESET_OLD_FLITS = 60;
+  localparam int RESET_NEW_FLITS = 16;
+  localparam int RESET_LOST      = 3;
+  localparam int RESET_TIMEOUT   = 128;
+
+  // The old stream of each link lost flit 0, so its peer flags the flits
+  // behind it against cumulative acknowledgment 16'hFFFF. A train of those
+  // acknowledgment-only flits fills the last cycles before rst_n falls, and
+  // the receive buses keep the last one through the reset. After the reset
+  // every acknowledgment-only flit of the peers is lost, so the first replay
+  // holds no flags and must resend each new flit, the lost ones among them,
+  // although the old flags would mark them.
+  task automatic resetflags_round(int length);
+    int unsigned                old_flits    [LINK_COUNT];
+    flit_t                      train        [LINK_COUNT];
+    bit [RESET_NEW_FLITS-1:0]   lost         [LINK_COUNT];
+    bit [RESET_NEW_FLITS-1:0]   resent       [LINK_COUNT];
+    longint                     first_replay [LINK_COUNT];
+    bit                         checked      [LINK_COUNT];
+    longint                     start;
+    bit                         done;
+
+    // old stream, flit 0 lost
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      fabric(link, 6, 0, 0, 0);
+      env.down[link].drop_seq[0] = 1;
+      env.send_config(CMD_FLOW_WRITE, link, flow_value(standard_tag(link), link, 0, 1));
+      old_flits[link] = env.random.range(RESET_NEW_FLITS + 4, RESET_OLD_FLITS);
+    end
+    for (int index = 0; index < RESET_OLD_FLITS; index++) begin
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        if (index < old_flits[link]) begin
+          void'(env.send_event(0, link));
+        end
+      end
+    end
+    start = env.cycle;
+    done  = 0;
+    while (!done && env.cycle - start < 1000) begin
+      tick();
+      done = 1;
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        done = done && env.view[link].next_seq == old_flits[link];
+      end
+    end
+    cycles(60);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      if (env.peer[link].head != 0 || env.peer[link].held.num() != old_flits[link] - 1 || !env.up[link].empty()
+          || env.rx_control[link].queue.size() != 0 || env.rx_control[link].credits != RX_CREDITS) begin
+        efe_log::error($sformatf("bench: link %0d's peer holds %0d of flits 1 to %0d before the reset, with %0d receive credits",
+                                 link, env.peer[link].held.num(), old_flits[link] - 1, env.rx_control[link].credits));
+      end
+    end
+
+    // train up to the cycle before rst_n falls
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      train[link] = ack_only_make(16'hFFFF, env.peer[link].current_flags());
+      for (int index = 0; index < RX_CREDITS; index++) begin
+        env.rx_control[link].enqueue(train[link]);
+      end
+    end
+    for (int index = 0; index < RX_CREDITS; index++) begin
+      tick();
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        if (!env.rx_valid[link] || env.rx_flit[link] != train[link]) begin
+          efe_log::error($sformatf("bench: acknowledgment-only flit %0d of the train is not on link %0d receive in cycle %0d", index, link, env.cycle));
+        end
+      end
+    end
+    env.hold_rx_flit = 1;
+    env.start_reset(length, 0);
+    wait_reset();
+    env.hold_rx_flit = 0;
+
+    // new stream with RESET_LOST flits lost after the first
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      env.up[link].drop_ack_only = 1000000;
+      lost[link] = '0;
+      while ($countones(lost[link]) < RESET_LOST) begin
+        lost[link][env.random.range(1, RESET_NEW_FLITS - 1)] = 1'b1;
+      end
+      for (int seq = 0; seq < RESET_NEW_FLITS; seq++) begin
+        if (lost[link][seq]) begin
+          env.down[link].drop_seq[seq] = 1;
+        end
+      end
+      env.send_config(CMD_FLOW_WRITE, link, flow_value(standard_tag(link), link, 0, 1));
+      env.send_config(CMD_REPLAY_TIMEOUT, link, RESET_TIMEOUT);
+      resent[link]       = '0;
+      first_replay[link] = -1;
+      checked[link]      = 0;
+    end
+    for (int index = 0; index < RESET_NEW_FLITS; index++) begin
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        void'(env.send_event(0, link));
+      end
+    end
+
+    // The next replay comes at least replay_timeout cycles after the first
+    // one ends, so the first is judged alone 16 cycles short of that.
+    start = env.cycle;
+    done  = 0;
+    while (!done && env.cycle - start < 2000) begin
+      tick();
+      done = 1;
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        if (checked[link]) begin
+          continue;
+        end
+        if (first_replay[link] < 0 && env.view[link].replays > 0) begin
+          first_replay[link] = env.cycle;
+          if (env.view[link].next_seq != RESET_NEW_FLITS || env.down[link].drop_seq.num() != 0) begin
+            efe_log::error($sformatf("link %0d: replay with %0d of %0d new flits sent and %0d of %0d losses taken",
+                                     link, env.view[link].next_seq, RESET_NEW_FLITS, RESET_LOST - env.down[link].drop_seq.num(), RESET_LOST));
+          end
+        end
+        if (first_replay[link] >= 0 && env.view[link].replays == 1 && env.tx_valid[link] && !flit_is_ack_only(env.tx_flit[link])
+            && flit_seq(env.tx_flit[link]) < RESET_NEW_FLITS) begin
+          resent[link][flit_seq(env.tx_flit[link])] = 1'b1;
+        end
+        if (first_replay[link] >= 0 && env.cycle - first_replay[link] >= RESET_TIMEOUT - 16) begin
+          check_reset_replay(link, lost[link], resent[link], first_replay[link]);
+          checked[link] = 1;
+        end
+        done = done && checked[link];
+      end
+    end
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      if (!checked[link]) begin
+        efe_log::error($sformatf("link %0d: no replay of the flits lost after the reset within %0d cycles", link, env.cycle - start));
+      end
+      env.up[link].drop_ack_only = 0;
+    end
+    drain(3000);
+  endtask
+
+  // With no flags stored, the first replay resends flits 0 to N - 1. A
+  // lost flit left out is reported ahead of any other.
+  task automatic check_reset_replay(int link, bit [RESET_NEW_FLITS-1:0] lost, bit [RESET_NEW_FLITS-1:0] resent, longint replay);
+    int    missing;
+    string kind;
+    missing = -1;
+    for (int seq = RESET_NEW_FLITS - 1; seq >= 0; seq--) begin
+      if (!resent[seq] && (missing < 0 || lost[seq] || !lost[missing])) begin
+        missing = seq;
+      end
+    end
+    if (missing >= 0) begin
+      kind = lost[missing] ? "lost" : "outstanding";
+      efe_log::error($sformatf("link %0d: the first replay after the reset (cycle %0d) left out %s flit %0d, with no acknowledgment-only flit on link%0d_rx since the reset",
+                               link, replay, kind, missing, link));
+    end
+    if (env.peer[link].head != RESET_NEW_FLITS) begin
+      efe_log::error($sformatf("link %0d: the peer has released %0d of the %0d new flits after the first replay, flit %0d never arrived",
+                               link, env.peer[link].head, RESET_NEW_FLITS, env.peer[link].head));
+    end
+  endtask
+
+  task automatic test_resetflags();
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        fresh_reset();
+      end
+      resetflags_round(round == 0 ? 8 : env.random.range(8, 12));
+    end
+    read_counters();
+  endtask
+
+  // ===========================================================================
   // Link restarts against links that cannot send
   // ===========================================================================
   // reset with nothing offered after it
@@ -2518,22 +2689,23 @@ module marietta_efe_tb;
       wait_reset();
 
       case (test_name)
-        "inorder":   test_inorder();
-        "disorder":  test_disorder();
-        "loss":      test_loss();
-        "sack":      test_sack();
-        "config":    test_config();
-        "reset":     test_reset();
-        "restart":   test_restart();
-        "stuck":     test_stuck();
-        "oldstream": test_oldstream();
-        "openedge":  test_openedge();
-        "stall":     test_stall();
-        "interval":  test_interval();
-        "ingress":   test_ingress();
-        "twolane":   test_twolane();
-        "workload":  test_workload();
-        default:     efe_log::error($sformatf("unknown test %s", test_name));
+        "inorder":    test_inorder();
+        "disorder":   test_disorder();
+        "loss":       test_loss();
+        "sack":       test_sack();
+        "config":     test_config();
+        "reset":      test_reset();
+        "resetflags": test_resetflags();
+        "restart":    test_restart();
+        "stuck":      test_stuck();
+        "oldstream":  test_oldstream();
+        "openedge":   test_openedge();
+        "stall":      test_stall();
+        "interval":   test_interval();
+        "ingress":    test_ingress();
+        "twolane":    test_twolane();
+        "workload":   test_workload();
+        default:      efe_log::error($sformatf("unknown test %s", test_name));
       endcase
 
       if (!env.drained()) begin
