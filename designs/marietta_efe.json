@@ -56,7 +56,7 @@
       "+test=sack +sack=32 +seed=4",
       "+test=sack +sack=128 +seed=5",
       "+test=config +seed=6",
-      "+test=reset +seed=7",
+      "+test=reset,resetflags +seed=7,17",
       "+test=restart,stuck,oldstream,openedge +seed=8,13,15,16",
       "+test=stall,interval +seed=9,14",
       "+test=ingress +seed=10",
