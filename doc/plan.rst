@@ -928,14 +928,17 @@ both levels with insertion and skew reported per partition and macro.
 
 Reset is tested in mid-traffic, three times at the minimum length of 8
 cycles from a random start state, and with an access in the first cycle
-that the neighbours may use, the fourth after ``rst_n`` rises.
+that the neighbours may use, the fourth after ``rst_n`` rises. It is also
+tested with acknowledgment-only flits on every link in the last cycles
+before ``rst_n`` falls, whose flags must not survive into the first replay
+after the reset.
 ``RESTART_LINK`` is tested on one link while the others run, once on a
 quiet link and once during a replay. A closed link is tested with an old
 acknowledgment and an old data flit that reach it before it opens, and at
 the edges of its closed window. The design has one clock, so there is no
 transfer between clocks to test.
 
-The testbench has twelve runs, two of which hold more than one test. Table
+The testbench has twelve runs, three of which hold more than one test. Table
 25 lists them with the other checks and the design review rows that each
 covers.
 
@@ -959,6 +962,9 @@ covers.
                                  in use, a credit limit reached by back-to-back flits
    ``test=reset``                reset in mid-traffic, three resets at the minimum length from   R4, R5, R19       passes
                                  random states, access in the first allowed cycle
+   ``test=resetflags``           acknowledgment-only flits up to the cycle before ``rst_n``      R4                passes
+                                 falls, then a first replay with no flags stored on all four
+                                 links, three resets (in the run of ``test=reset``)
    ``test=restart``              restart of one quiet link while the others run, restart         R17, R18, R20,    passes
                                  during a replay with events held before the packet dropped,     H1
                                  each followed by a replay on fresh flags
