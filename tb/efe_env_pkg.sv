@@ -52,6 +52,10 @@ package efe_env_pkg;
   // ready for a waiting RESTART_LINK, from its first cycle
   localparam int RESTART_READY_LIMIT  = 6;
 
+  // An ingress word on its pin in cycle n can be in a flit on an idle link
+  // in cycle n + 8 (table 10), so it competes for its link from then on.
+  localparam int INGRESS_LINK_PIN     = 8;
+
   // ===========================================================================
   // One ingress word on its way to a link
   // ===========================================================================
@@ -336,6 +340,14 @@ package efe_env_pkg;
     int                 trace_link;
     int                 exact_flags;
 
+    // round robin of the ingress ports
+    bit                 turn_watch    [LINK_COUNT];
+    int                 turn_port     [LINK_COUNT];
+    bit                 turn_tie      [LINK_COUNT];
+    longint             turn_cycle    [LINK_COUNT];
+    longint             turn_checked  [LINK_COUNT];
+    longint             turn_adjacent [LINK_COUNT];
+
     function new(longint unsigned seed);
       random = new(seed);
       for (int link = 0; link < LINK_COUNT; link++) begin
@@ -457,6 +469,12 @@ package efe_env_pkg;
         head_watch[link]         = 0;
         head_last[link]          = -1;
         head_gap_worst[link]     = 0;
+        turn_watch[link]         = 0;
+        turn_port[link]          = -1;
+        turn_tie[link]           = 0;
+        turn_cycle[link]         = 0;
+        turn_checked[link]       = 0;
+        turn_adjacent[link]      = 0;
       end
       for (int port = 0; port < PORT_COUNT; port++) begin
         scheduler[port].clear();
@@ -1192,6 +1210,65 @@ package efe_env_pkg;
         emerged0 = record.ordinal;
       end
       port_link_events[port][link]++;
+      if (turn_watch[link]) begin
+        note_turn(port, link);
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Round robin of the ingress ports
+    // -------------------------------------------------------------------------
+    // A port competes for a flit when its oldest unsent event is for that
+    // link and was on its pin INGRESS_LINK_PIN cycles earlier or before.
+    function bit port_waiting(int port, int link);
+      longint             key;
+      longint             oldest;
+      int                 oldest_link;
+      efe_ingress_record  record;
+      oldest      = 0;
+      oldest_link = -1;
+      for (int other = 0; other < LINK_COUNT; other++) begin
+        if (expect_link[port * LINK_COUNT + other].size() > 0) begin
+          key = (longint'(port) << 40) | expect_link[port * LINK_COUNT + other].front();
+          if (records.exists(key)) begin
+            record = records[key];
+            if (oldest_link < 0 || record.cycle < oldest) begin
+              oldest      = record.cycle;
+              oldest_link = other;
+            end
+          end
+        end
+      end
+      return oldest_link == link && oldest <= cycle - INGRESS_LINK_PIN;
+    endfunction
+
+    // Only a flit that follows a tie is judged. The winner of the first tie
+    // and the turn after an event that met no rival are left open, so the
+    // check is that no port wins two ties in a row.
+    function void note_turn(int port, int link);
+      bit tie;
+      tie = port_waiting(1 - port, link);
+      if (turn_tie[link]) begin
+        turn_checked[link]++;
+        if (cycle == turn_cycle[link] + 1) begin
+          turn_adjacent[link]++;
+        end
+        if (port == turn_port[link]) begin
+          efe_log::error($sformatf("link %0d: port %0d won the tie in cycle %0d and again in cycle %0d, port %0d waiting at equal class",
+                                   link, port, turn_cycle[link], cycle, 1 - port));
+        end
+      end
+      turn_port[link]  = port;
+      turn_tie[link]   = tie;
+      turn_cycle[link] = cycle;
+    endfunction
+
+    function void watch_turns(int link, bit on);
+      turn_watch[link]    = on;
+      turn_port[link]     = -1;
+      turn_tie[link]      = 0;
+      turn_checked[link]  = 0;
+      turn_adjacent[link] = 0;
     endfunction
 
     // -------------------------------------------------------------------------
