@@ -2392,6 +2392,69 @@ module marietta_efe_tb;
     read_counters();
   endtask
 
+  // One phase of test_alternate: both ports hold a backlog for link 1 while
+  // the link takes events under the given transmit credits.
+  task automatic take_turns(int tx_limit, int delay_min, int delay_max, int window, bit every_cycle);
+    longint events;
+    longint checked;
+    longint adjacent;
+    env.send_config(CMD_TX_CREDIT_LIMIT, 1, tx_limit);
+    sync0(0);
+    env.tx_control[1].delay_min = delay_min;
+    env.tx_control[1].delay_max = delay_max;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      env.gen_budget[port] = -1;
+    end
+    cycles(100);
+
+    // consecutive ties
+    env.watch_turns(1, 1);
+    events = env.link_events[1];
+    cycles(window);
+    events   = env.link_events[1] - events;
+    checked  = env.turn_checked[1];
+    adjacent = env.turn_adjacent[1];
+    env.watch_turns(1, 0);
+    efe_log::note($sformatf("link 1 at TX_CREDIT_LIMIT %0d, credits back after %0d to %0d cycles: %0d events in %0d cycles, %0d ties followed by another event, %0d of them in the next cycle",
+                            tx_limit, delay_min, delay_max, events, window, checked, adjacent));
+    if (every_cycle && events * 100 < window * 99) begin
+      efe_log::error($sformatf("link 1: %0d events in %0d cycles with credits to spare, one per cycle expected", events, window));
+    end
+    if (checked * 100 < events * 90 || (every_cycle && adjacent * 100 < events * 90)) begin
+      efe_log::error($sformatf("bench: only %0d of %0d events on link 1 followed a tie (%0d in the next cycle)", checked, events, adjacent));
+    end
+
+    // queues emptied before the next limit
+    env.gen_budget[0] = 0;
+    env.gen_budget[1] = 0;
+    wait_link_sent(1, 2000);
+  endtask
+
+  // equal classes from both ingress ports take turns on link 1, with the
+  // link free in every cycle and then stalled between events
+  task automatic test_alternate();
+    env.no_replay = 1;
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      fabric(link, 2, 0, 0, 0);
+    end
+    for (int flow = 0; flow < 32; flow++) begin
+      env.send_config(CMD_FLOW_WRITE, flow, flow_value(standard_tag(flow), 1, 2, 1));
+    end
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      env.gen_flows[port].clear();
+      for (int flow = 0; flow < 16; flow++) begin
+        env.gen_flows[port].push(port * 16 + flow);
+      end
+      env.gen_rate[port] = 1000;
+    end
+
+    take_turns(255, 1, 1, 2000, 1);
+    take_turns(1, 1, 4, 3000, 0);
+    take_turns(3, 1, 8, 3000, 0);
+    drain(4000);
+    read_counters();
+  endtask
+
   // two lanes at one event per cycle each
   task automatic test_twolane();
     longint snapshot [LINK_COUNT];
@@ -2531,6 +2594,7 @@ module marietta_efe_tb;
         "stall":     test_stall();
         "interval":  test_interval();
         "ingress":   test_ingress();
+        "alternate": test_alternate();
         "twolane":   test_twolane();
         "workload":  test_workload();
         default:     efe_log::error($sformatf("unknown test %s", test_name));
