@@ -60,7 +60,7 @@
       "+test=reset +seed=7",
       "+test=restart,stuck,oldstream,openedge +seed=8,13,15,16",
       "+test=stall,interval +seed=9,14",
-      "+test=ingress +seed=10",
+      "+test=ingress,alternate +seed=10,17",
       "+test=twolane +seed=11",
       "+test=workload +seed=12"
     ]
