@@ -935,7 +935,7 @@ acknowledgment and an old data flit that reach it before it opens, and at
 the edges of its closed window. The design has one clock, so there is no
 transfer between clocks to test.
 
-The testbench has twelve runs, two of which hold more than one test. Table
+The testbench has twelve runs, three of which hold more than one test. Table
 25 lists them with the other checks and the design review rows that each
 covers.
 
@@ -979,6 +979,9 @@ covers.
                                  repeat of a head blocked again after one release (in the run
                                  of ``test=stall``)
    ``test=ingress``              both ingress ports on one link, a link out of peer credits      R2                passes
+   ``test=alternate``            equal classes from both ingress ports taking strict turns on                      passes
+                                 link 1, with the link free in every cycle and stalled for
+                                 transmit credits (in the run of ``test=ingress``)
    ``test=twolane``              two lanes at one event per cycle each                           R1                passes
    ``test=workload``             four links, 200-slot disorder, stated fabric round trip         R3                passes
    ``make model``                link protocol and lane pipeline models                          R7, R14           clean
