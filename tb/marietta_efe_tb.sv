@@ -2226,9 +2226,8 @@ module marietta_efe_tb;
   endtask
 
   // The acknowledgment of a flit in cycle t' of the opening packet must not
-  // reach efe_tx either. The RTL still passes it, and the new event then
-  // waits behind A = 9 against N = 0, so this test is left out of the bench
-  // runs.
+  // reach efe_tx either. If it did, the new event would wait behind A = 9
+  // against N = 0.
   task automatic test_openedge();
     longint close;
     longint open;
