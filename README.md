@@ -79,8 +79,16 @@ Closed:
 - The RTL of every unit and all 22 macros at full size, each memory and
   clock gate behind a wrapper, with the outline and the south-edge pin
   order frozen at commit 94360df.
-- The self-checking top-level testbench: 12 runs, 16 tests, about 7 s on
-  the RTL, 100% line and branch coverage. `test=oldstream` works an old
+- The self-checking top-level testbench: 12 runs, 18 tests, about 7 s on
+  the RTL, 100% line and branch coverage. `test=resetflags` sends
+  acknowledgment-only flits on every link up to the cycle before `rst_n`
+  falls and requires the first replay after the reset to resend every
+  outstanding flit; it fails when the transmitter's register of the
+  selective-acknowledgment pulse loses its reset. `test=alternate` holds
+  both ingress ports backlogged at equal class on one link and requires
+  strict turns; it fails when the link's round-robin bit moves in cycles
+  without a send instead of at each send. Both faults pass every other
+  run. `test=oldstream` works an old
   acknowledgment and an old data flit that reach a closed link, and the
   edges of the closed window; it fails on the RTL before the closed link
   (commit 9f0784d), and `test=openedge` on the RTL before the stations
