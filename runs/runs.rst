@@ -50,6 +50,9 @@ run did not reach the stage that gives the figure.
    r11a  5f0a82a  marietta_efe  groute   -56.5     -56.5    +4.2 (FF)      0         -      -
    r11c  130f987  marietta_efe  place    +1.1      0        -              -         -      -
    r11   86f5c62  marietta_efe  eco      +50.2     0        +6.7 (FF)      0         0      2,410
+   r12   e52827f  efe_lane      final    +226.7    0        +6.6 (FF)      0         0      1,585
+   r12   e52827f  efe_tx        eco      +5.2      0        +4.6 (FF)      0         0      5,815
+   r12   e52827f  marietta_efe  eco      +0.3      0        +4.6 (FF)      0         0      2,394
    ====  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -104,3 +107,8 @@ Records:
   r11b was stopped at its clock tree for the opening-cycle fix; r11c's
   placement reached a head register through global placement's buffers.
   In r11 every level is signed off, also with ``--release``.
+* r12: every level rebuilt from synthesis in a clean clone and signed off
+  on the testbench with ``test=resetflags`` and ``test=alternate``, also
+  with ``--release`` (``r12-clean-rebuild.rst``, ``r12-top-routed.png``).
+  ``efe_tx`` equals run r10; the lane and the top differ, and flat timing
+  misses setup by 11.8 ps on lane 1's release push.
