@@ -10,49 +10,54 @@ acknowledges it and replays it when acknowledgments stop. The design is a
 top level with four receive lanes (`efe_lane`) and one transmit partition
 (`efe_tx`), 22 SRAM macros in all.
 
-![Routed top with its five partitions and their macros (run r11)](runs/r11-top-routed.png)
+![Routed top with its five partitions and their macros (run r12)](runs/r12-top-routed.png)
 
-**Status.** The revision laid out in run r11 (commit 86f5c62) is signed off
-at every level. It mends the release 1.0 faults of the link restart and the
-blocked-head repeat (Marietta-EFE design review, table 4) and closes the
+**Status.** Every level of this revision gives `SIGNOFF PASS`, but the
+project's flat timing check misses setup by 11.8 ps, so the design is not
+signed off (`signoff/pending`). The revision mends the release 1.0 faults
+of the link restart and the blocked-head repeat (Marietta-EFE design review, table 4) and closes the
 gap that an old-stream flit left after a restart: `RESTART_LINK` with
 value bit 0 set closes a link, so that its lane drops every flit whole and
 no acknowledgment reaches the transmitter, until a `RESTART_LINK` with bit
 0 clear opens it. A link in use is restarted by closing both ends,
 draining the fabric and opening both ends (interface datasheet, section
-6). The partitions are run r10's layout, the top run r11's
-(`runs/r11-closed-link.rst`). Every level gives `SIGNOFF PASS` with
-`--record` and with `--release`, `make checks` passes every check
-(scan shift through every chain, shares, flat timing and the IR split),
-and `make handoff` writes every view with its manifest. What is weak is
-listed under "What is closed and what is open".
+6). Run r12 rebuilt every level from synthesis in a clean clone
+(`runs/r12-clean-rebuild.rst`). Every level gives `SIGNOFF PASS` with
+`--record` and with `--release`, and `make checks` passes scan shift
+through every chain, the shares and the IR split. Flat timing fails at
+SS on lane 1's release push into the merge's egress credit counters
+(-11.8 ps, where the top's sign-off on the lane's timing view reads
++0.3 ps). `make handoff` writes every view with its manifest, which
+carries that verdict. Run r11's layout, whose flat timing passed, was
+built on older partition databases and is not what the repository
+rebuilds. What is weak is listed under "What is closed and what is
+open".
 
 ## Targets and results
 
-Partition figures come from run r10's databases, signed off again in run
-r11; the top's from run r11; all are sign-off's, recorded in
-`runs/signoff.csv`. Flat figures come from `make checks` on those
-databases. Throughput and the loops come from the sign-off command's
+Every figure comes from run r12's databases; level figures are
+sign-off's, recorded in `runs/signoff.csv`, and flat figures come from
+`make checks` on those databases. Throughput and the loops come from the sign-off command's
 bench, which CI runs at every landing. Timing is at the slow corner (SS,
 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% OCV,
 35 ps setup and 10 ps hold uncertainty, on extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup: lane +218.4 ps, transmit +5.2 ps, top +50.2 ps; flat +8.6 ps | r10, r11 |
+| Clock | 900 MHz (1.111 ns) | setup: lane +226.7 ps, transmit +5.2 ps, top +0.3 ps; flat **-11.8 ps, missed** | r12 |
 | Egress throughput | at least 1.8 G events/s | 1.80018 G events/s | bench, `test=workload` |
 | Egress credit loop | within 9 cycles | 8 cycles | bench assertion |
 | Release to acknowledgment | within 8 cycles | 7 cycles | bench assertion |
-| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r11 |
-| Partition utilization | 52% | lane 52.3% at scan, 57.7% routed; transmit 54.4% placed, 57.3% routed | r10 |
-| Clock insertion | at most 595 ps | flat 511.6 ps SS, 315.5 ps FF to the latest sink | r11, flat timing |
-| Clock skew | at most 100 ps flat | lane 27.5 ps, transmit 42.5 ps, top's own 66.7 ps; flat 95.2 ps SS, 59.0 ps FF | r10, r11 |
-| Hold buffers | under 8% a partition, 10% flat | lane 2.61%, transmit 4.88%, flat 4.67%; the top's own 9.55% of its cells | r11, shares check |
-| SLVT cells | at most 25% | 0% | r10, r11 |
-| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.416%, top 1.693%; worst rail 2.351% with the levels added | r10, r11 |
-| Hold at the fast corner | met | lane +7.8 ps, transmit +4.6 ps, top +6.7 ps; flat +5.7 ps | r10, r11 |
-| Slew | at most 0.32 ns | met at every level | r10, r11 |
-| Port budgets | specification, table 18 | held at each partition, the lane's configuration inputs at 0.55 T | r10 |
+| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r12 |
+| Partition utilization | 52% | lane 52.3% at scan, 57.8% routed; transmit 54.4% placed, 57.3% routed | r12 |
+| Clock insertion | at most 595 ps | flat 491.5 ps SS, 308.1 ps FF to the latest sink | r12, flat timing |
+| Clock skew | at most 100 ps flat | lane 25.9 ps, transmit 42.5 ps, top's own 53.7 ps; flat 82.5 ps SS, 58.5 ps FF | r12 |
+| Hold buffers | under 8% a partition, 10% flat | lane 3.03%, transmit 4.88%, flat 4.86%; the top's own 9.68% of its cells | r12, shares check |
+| SLVT cells | at most 25% | 0% | r12 |
+| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.416%, top 1.693%; worst rail 2.351% with the levels added | r12 |
+| Hold at the fast corner | met | lane +6.6 ps, transmit +4.6 ps, top +4.6 ps; flat +4.6 ps | r12 |
+| Slew | at most 0.32 ns | met at every level | r12 |
+| Port budgets | specification, table 18 | held at each partition, the lane's configuration inputs at 0.55 T | r12 |
 
 ## Size
 
@@ -95,21 +100,26 @@ Closed:
   gated on the lane's restart (commit 13a98de). `test=stuck` and
   `test=interval` fail on the RTL of release 1.0. The mutant draws catch
   30 of 30 and 20 of 20 at the top and the lane, and 29 of 30 and 20 of 20
-  at `efe_tx` (run r11).
-- Every level of this revision signed off, with `--record` and with
-  `--release` (run r11): the partitions' run r10 layout on the final
-  testbench, and the top laid out anew.
+  at `efe_tx` (run r12).
+- Every level of this revision rebuilt from synthesis in a clean clone and
+  given `SIGNOFF PASS` by the sign-off command, with `--record` and with
+  `--release` (run r12), on the final testbench.
 - Release 1.0 (commit 3492107, run r09): every level signed off, also with
   `--release`, and `make handoff` in full.
 - The IR split takes the top's figures only from a run whose levels check
   passed for every partition; `make checks` shows it refusing a top run
-  whose levels item for `efe_tx` failed, and it read run r11's real top
+  whose levels item for `efe_tx` failed, and it read run r12's real top
   run.
 
 Open:
 
-- No target is missed. The flat clock skew, 95.2 ps at SS, is within 5 ps
-  of its 100 ps limit, and the flat setup slack is +8.6 ps.
+- Flat setup at SS misses by 11.8 ps (TNS -82.3 ps) in run r12, on lane
+  1's release push (`u_lane1/rel_push_reg`) into the merge's egress credit
+  counters: the push crosses about 200 um of spine through two placement
+  buffers to an INVx1 that fans it out. The top's own sign-off reads the
+  path at +0.3 ps through the lane's timing view, so the top's ECO stage
+  does not see it. No repair has been made; the miss stands in
+  `signoff/pending`, and the design is not signed off until it passes.
 
 Weak, none of which the sign-off command fails:
 
@@ -141,12 +151,12 @@ Weak, none of which the sign-off command fails:
   functional comparison, because each chain now enters its partition from
   a top register beside the scan pins; the chains are checked by the
   project's scan shift simulation only.
-- The top's hold buffers stand at 9.55% of its own cell area, near the
-  10% share at which its repair stops.
-- The partitions' databases are run r10's. Since then `flow/scripts/eco.tcl`
-  changed only in procedures that run at the top, and
-  `constraints/efe_tx.sdc` only in a comment, so the partitions were not
-  laid out again; `make signoff` from a clean checkout rebuilds them.
+- The top's hold buffers stand at 9.68% of its own cell area, near the
+  10% share at which its repair stops, and its own setup slack at
+  sign-off is +0.3 ps.
+- Run r12 ran `make signoff` as its two halves: `make signoff-build`, then
+  each level's sign-off run by hand, with `--record` and `--release` as
+  separate runs, at thread counts other than those of `flow/signoff.mk`.
 - Flow weaknesses found by reading the scripts, not mended in this
   revision: a partition's hold repair after routing and in the ECO stage
   has no buffer-share limit (the 8% share is held only at the clock tree
