@@ -316,11 +316,15 @@ together and laid out anew in run r10. Table 4 gives the findings.
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
 
 All twelve runs of the top-level testbench pass on the RTL at commit
-130f987, and both Murphi models run clean (Marietta-EFE link protocol
-models, section 3). The placed ``efe_tx`` and top cover R8. R9, R10, R13,
-F3, F9 and G1 are covered by the routed partitions of run r10 and the
-routed top of run r11, through their sign-off runs and the project's own
-checks on their final databases (``make checks``). G2 is
+130f987 with the testbench of run r12, and both Murphi models run clean
+(Marietta-EFE link protocol models, section 3). ``test=resetflags`` adds
+to R4 a reset that meets acknowledgment-only flits in flight. The placed
+``efe_tx`` and top cover R8. R9, R10, F3, F9 and G1 are covered by the
+routed databases of run r12, through their sign-off runs and the
+project's own checks on their final databases (``make checks``). R13 is
+open in run r12: flat setup in lane 1's context misses by 11.8 ps at SS
+on the lane's release push into the merge, while lane 0's context passes
+at +61.7 ps. G2 is
 covered by run r05c: the nine-column ``efe_tx`` routed globally with zero
 overflow at placement and after its tree, and in detail with zero
 violations, with the pin plan per column in the specification. R20 is
