@@ -2,6 +2,14 @@
 # Makefile : Marietta-EFE synthesis and physical flow
 # ===========================================================================
 
+# A make of one level started from another level's recipe gets that
+# level's own settings through the environment, and a setting that its own
+# level leaves unset then takes the other's value. Run r12's lane floorplan
+# was made by efe_tx's make with efe_tx's M5_STRAPS, which moved the lane's
+# north pins. The settings that the calling make added are dropped here,
+# before this make reads its own.
+$(foreach name,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(name))),$(eval unexport $(name))$(eval undefine $(name))))
+
 LEVEL    ?= efe_lane
 LEVELS   := efe_lane efe_tx
 
@@ -154,11 +162,15 @@ export GDS_FILES           := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5
                               $(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds))
 export GDS_ALLOW_EMPTY     := fake.*
 
+SHARED_SETTINGS := $(.VARIABLES)
+
 # A level's own settings, where they differ from the ones above
 -include $(LEVEL_DIR)/settings.mk
 
 # The top level's own settings and targets
 -include flow/top.mk
+
+export LEVEL_SETTINGS := $(filter-out $(SHARED_SETTINGS) SHARED_SETTINGS,$(.VARIABLES))
 
 # ===========================================================================
 # Stages

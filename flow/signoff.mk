@@ -24,7 +24,11 @@ signoff:
 	  grep -h "^SIGNOFF" $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .log,$(SIGNOFF_LEVELS))) /dev/null; \
 	  exit $$status
 
+# efe_tx's floorplan reads the lane's outline, so the lane's floorplan is
+# made first. Side by side, both makes found it missing and wrote it at
+# once, and the lane went on from whichever copy came last.
 signoff-build:
+	$(MAKE) LEVEL=efe_lane THREADS=$(SIGNOFF_THREADS_efe_lane) floorplan
 	$(MAKE) -j 2 $(addprefix signoff-final-,$(PARTITIONS))
 	$(MAKE) signoff-final-$(TOP)
 
