@@ -4,10 +4,9 @@
 
 # A make of one level started from another level's recipe gets that
 # level's own settings through the environment, and a setting that its own
-# level leaves unset then takes the other's value. Run r12's lane floorplan
-# was made by efe_tx's make with efe_tx's M5_STRAPS, which moved the lane's
-# north pins. The settings that the calling make added are dropped here,
-# before this make reads its own.
+# level leaves unset would take the other's value (efe_tx's M5_STRAPS
+# moves the lane's north pins). The settings that the calling make added
+# are dropped here, before this make reads its own.
 $(foreach name,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(name))),$(eval unexport $(name))$(eval undefine $(name))))
 
 LEVEL    ?= efe_lane

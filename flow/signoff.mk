@@ -25,8 +25,7 @@ signoff:
 	  exit $$status
 
 # efe_tx's floorplan reads the lane's outline, so the lane's floorplan is
-# made first. Side by side, both makes found it missing and wrote it at
-# once, and the lane went on from whichever copy came last.
+# made first. Otherwise both makes find it missing and write it at once.
 signoff-build:
 	$(MAKE) LEVEL=efe_lane THREADS=$(SIGNOFF_THREADS_efe_lane) floorplan
 	$(MAKE) -j 2 $(addprefix signoff-final-,$(PARTITIONS))
