@@ -42,6 +42,24 @@ if {[llength $typical_only]} {
 }
 
 # ===========================================================================
+# Partition views
+# ===========================================================================
+# A partition's timing view gives each output's clock-to-output delay into
+# a lumped load. On the partitions' extracted routes flat timing read every
+# path out of a partition up to 12.3 ps slower for setup and 10.4 ps
+# faster for hold than the view did (run r12), most of it at the first top
+# cell on a long output net. The flow's repair therefore times the
+# partitions' own arcs with 5% more derate either way than sign-off, about
+# 19 ps on a lane's release push at SS.
+if {$mode eq "flow"} {
+  set partitions [get_cells -quiet {u_lane0 u_lane1 u_lane2 u_lane3 u_tx}]
+  if {[llength $partitions]} {
+    set_timing_derate -early 0.90 -cell_delay $partitions
+    set_timing_derate -late  1.10 -cell_delay $partitions
+  }
+}
+
+# ===========================================================================
 # Scan mode
 # ===========================================================================
 # scan_en selects shift in every scan flop and opens every clock gate, so it
