@@ -53,6 +53,11 @@ run did not reach the stage that gives the figure.
    r12   e52827f  efe_lane      final    +226.7    0        +6.6 (FF)      0         0      1,585
    r12   e52827f  efe_tx        eco      +5.2      0        +4.6 (FF)      0         0      5,815
    r12   e52827f  marietta_efe  eco      +0.3      0        +4.6 (FF)      0         0      2,394
+   r13   538f21c  efe_lane      final    +218.4    0        +7.8 (FF)      0         0      1,578
+   r13   e52827f  efe_tx        eco      +5.2      0        +4.6 (FF)      0         0      5,815
+   r13a  -        marietta_efe  route    +31.4     0        -15.3 (FF)     0         0      -
+   r13b  -        marietta_efe  groute   +21.6     0        +3.5 (FF)      0         -      -
+   r13   538f21c  marietta_efe  eco      +48.9     0        +6.5 (FF)      0         0      2,376
    ====  =======  ============  =======  ========  =======  =============  ========  =====  ==========
 
 Records:
@@ -112,3 +117,12 @@ Records:
   with ``--release`` (``r12-clean-rebuild.rst``, ``r12-top-routed.png``).
   ``efe_tx`` equals run r10; the lane and the top differ, and flat timing
   misses setup by 11.8 ps on lane 1's release push.
+* r13: one layout from every clean build, and the top's repair with more
+  derate on the partitions' arcs (``r13-one-layout.rst``,
+  ``r13-top-routed.png``). The lane is built from its own floorplan and
+  equals run r10's; ``efe_tx`` is run r12's, which a clean build of
+  538f21c repeated byte for byte through routing. r13a gave each lane's
+  clock pin a tap of its own and failed hold at FF on its extracted routes
+  at the top's hold-buffer share; r13b allowed a larger share and was
+  stopped in its routing stage. Every level is signed off, also with
+  ``--release``, and flat timing passes.
