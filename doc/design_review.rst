@@ -89,10 +89,10 @@ the top-level testbench.
    |       | acknowledgment-only flit at the peer.              |           |                                                    |                                          |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R13   | Lane 0 is about 240 um further from the merge than | minor     | One set of lane budgets takes setup from the       | flat timing of the four lane contexts    |
-   |       | lane 3, so the release sides of the lanes do not   |           | context of lane 0 and hold from that of lane 3.    | (make checks, r06 and r08 databases):    |
-   |       | see the same surroundings.                         |           |                                                    | setup worst in lane 0's context, +4.5 ps |
-   |       |                                                    |           |                                                    | at SS; hold in the lane contexts +17.6   |
-   |       |                                                    |           |                                                    | ps at FF at worst; every context met     |
+   |       | lane 3, so the release sides of the lanes do not   |           | context of lane 0 and hold from that of lane 3.    | (make checks, run r13): setup worst in   |
+   |       | see the same surroundings.                         |           |                                                    | lane 0's context, +25.7 ps at SS; hold   |
+   |       |                                                    |           |                                                    | in the lane contexts +17.5 ps at FF at   |
+   |       |                                                    |           |                                                    | worst; every context met                 |
    +-------+----------------------------------------------------+-----------+----------------------------------------------------+------------------------------------------+
    | R14   | With ``credit_limit`` at 1 and no reverse traffic, | serious   | A replay always resends the first unacknowledged   | ``test=loss`` (``credit_limit`` = 1 on   |
    |       | the peer held flit 0 behind blocked egress and     |           | flit (A + 1), flagged or not, and the duplicate    | all four links), ``test=sack +sack=128`` |
@@ -320,11 +320,12 @@ All twelve runs of the top-level testbench pass on the RTL at commit
 (Marietta-EFE link protocol models, section 3). ``test=resetflags`` adds
 to R4 a reset that meets acknowledgment-only flits in flight. The placed
 ``efe_tx`` and top cover R8. R9, R10, F3, F9 and G1 are covered by the
-routed databases of run r12, through their sign-off runs and the
+routed databases of run r13, through their sign-off runs and the
 project's own checks on their final databases (``make checks``). R13 is
-open in run r12: flat setup in lane 1's context misses by 11.8 ps at SS
-on the lane's release push into the merge, while lane 0's context passes
-at +61.7 ps. G2 is
+covered by run r13's flat timing, which passes in all four lane contexts
+at SS. The tightest is lane 0's, at +25.7 ps on the lane's release push
+into the merge's credit counters, where the top's sign-off through the
+lane's timing view reads +48.9 ps. G2 is
 covered by run r05c: the nine-column ``efe_tx`` routed globally with zero
 overflow at placement and after its tree, and in detail with zero
 violations, with the pin plan per column in the specification. R20 is

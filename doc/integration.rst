@@ -15,12 +15,10 @@ partition stands north of them. Ports, formats and the link protocol are
 given in the Marietta-EFE interface datasheet, and the derivations of the
 sizes and budgets below in the Marietta-EFE specification.
 
-The figures below are those of run r12, which rebuilt every level of the
-revision that closes a link while the fabric drains from synthesis in a
-clean clone. Every level passes the sign-off command, but flat setup
-misses by 11.8 ps at SS on lane 1's release push into the merge, so the
-block is not signed off (table 12). Each figure names the run that gave
-it. Pin positions and the outline follow from the floorplan and are frozen
+The figures below are those of run r13, the layout that a clean build of
+this revision gives. Every level passes the sign-off command and flat
+timing passes at both corners, so the block is signed off. Each figure
+names the run that gave it. Pin positions and the outline follow from the floorplan and are frozen
 with the RTL at commit 94360df (Marietta-EFE specification, section 3.4).
 
 1 Outline and pins
@@ -130,24 +128,24 @@ section 4). Table 4 gives the figures of the routed databases.
    ==============================================  ===============================  ===================================
    Path                                            Figure                           Source
    ==============================================  ===============================  ===================================
-   ``efe_lane``, published insertion               190.6 ps SS, 113.7 ps FF         run r12, final database with
+   ``efe_lane``, published insertion               210.2 ps SS, 125.0 ps FF         run r13, final database with
                                                                                     extracted parasitics
-   ``efe_lane``, skew of its own sinks             25.9 ps SS                       run r12, sign-off
-   ``efe_tx``, published insertion                 259.2 ps SS, 155.9 ps FF         run r12, after its ECO stage
-   ``efe_tx``, skew of its own flops               42.5 ps SS                       run r12, sign-off
-   top tree, ``clk`` to a lane clock pin           238.3 to 247.5 ps SS             run r12, top's final stage,
+   ``efe_lane``, skew of its own sinks             27.5 ps SS                       run r13, sign-off
+   ``efe_tx``, published insertion                 259.2 ps SS, 155.9 ps FF         run r13, after its ECO stage
+   ``efe_tx``, skew of its own flops               42.5 ps SS                       run r13, sign-off
+   top tree, ``clk`` to a lane clock pin           208.0 to 223.7 ps SS             run r13, top's final stage,
                                                                                     extracted routes
-   top tree, ``clk`` to ``efe_tx`` clock pin       176.4 ps SS                      run r12, extracted routes
-   top's own flops, mean                           426.8 ps SS, 53.7 ps spread      run r12, top's final stage
-   flat, ``clk`` to the latest sink                491.5 ps SS, 308.1 ps FF         run r12, flat timing
-   flat skew                                       82.5 ps SS, 58.5 ps FF           run r12, flat timing
+   top tree, ``clk`` to ``efe_tx`` clock pin       198.9 ps SS                      run r13, extracted routes
+   top's own flops, mean                           424.4 ps SS, 61.0 ps spread      run r13, top's final stage
+   flat, ``clk`` to the latest sink                514.0 ps SS, 317.3 ps FF         run r13, flat timing
+   flat skew                                       91.0 ps SS, 62.5 ps FF           run r13, flat timing
    ==============================================  ===============================  ===================================
 
 The port budgets of section 2.2 count from the mean clock arrival at the
 port registers, not from the ``clk`` pin. The chip's clock tree must
-therefore allow for the block's own insertion, about 401 to 455 ps at SS
-on the routed databases (run r12, top's final stage), when it times the paths to the link
-controller and the scheduler.
+therefore allow for the block's own insertion, about 399 to 460 ps at SS
+on the routed databases (run r13, top's final stage), when it times the
+paths to the link controller and the scheduler.
 
 2.2 Port budgets
 ----------------
@@ -232,17 +230,17 @@ shared as table 7 shows.
    Level             Share    Drop      Measured
    ================  =======  ========  ===========================
    each partition    0.75%    4.7 mV    ``efe_lane`` 0.664%,
-                                        ``efe_tx`` 0.416% (r12)
+                                        ``efe_tx`` 0.416% (r13)
    top               2.25%    14.2 mV   1.693% VDD, 1.441% VSS
-                                        (r12, from the bumps)
-   total per rail    3%       18.9 mV   2.351% (r12, levels added)
+                                        (r13, from the bumps)
+   total per rail    3%       18.9 mV   2.351% (r13, levels added)
    ================  =======  ========  ===========================
 
 The mesh is sized for the worst bump cell, which draws about 11.4 mW
 (18 mA at 0.63 V) and allows about 0.78 ohm from its bump to the farthest
 point of the cell. A lane draws 36.5 mW at the sustained workload,
-the transmit partition 61.5 mW (run r12), and the whole block 221.1 mW
-(run r12, sign-off's estimate with typical-only SRAM models).
+the transmit partition 61.5 mW (run r13), and the whole block 220.8 mW
+(run r13, sign-off's estimate with typical-only SRAM models).
 
 4 Reset and start-up
 ====================
@@ -388,9 +386,9 @@ eight chains, which are balanced by length.
    7                      top registers only                      2,640
    =====================  ======================================  ===============
 
-The lengths are those of run r12's layout. The scan shift simulation
+The lengths are those of run r13's layout. The scan shift simulation
 shifts through all eight chains of the routed netlists of both levels
-and passes (``make checks``, run r12). In the RTL before scan insertion
+and passes (``make checks``, run r13). In the RTL before scan insertion
 every ``scan_out`` is low and ``scan_in[7]`` drives nothing.
 
 7 Estimates and open figures
@@ -417,22 +415,21 @@ drives unknown data without a read.
    macro setup and hold                          50 ps each, at all corners                typical-only SRAM models
    macro power                                   3 mW a regfile, 5 mW a RAM,               typical-only SRAM models
                                                  74 mW for all 22
-   lane setup slack, SS                          +226.7 ps                       r12       typical-only SRAM models
+   lane setup slack, SS                          +218.4 ps                       r13       typical-only SRAM models
                                                                                            on its macro paths
-   lane hold slack, FF                           +6.6 ps                         r12       typical-only SRAM models
+   lane hold slack, FF                           +7.8 ps                         r13       typical-only SRAM models
                                                                                            on its macro paths
-   lane power at the workload                    36.5 mW                         r12       typical-only SRAM models
-   transmit partition power at the workload      61.5 mW                         r12       typical-only SRAM models
-   top power at the workload, with partitions    221.1 mW                        r12       typical-only SRAM models
-   static IR drop: lane, transmit, top           0.664%, 0.416%, 1.693% (VDD)    r12       typical-only SRAM models
+   lane power at the workload                    36.5 mW                         r13       typical-only SRAM models
+   transmit partition power at the workload      61.5 mW                         r13       typical-only SRAM models
+   top power at the workload, with partitions    220.8 mW                        r13       typical-only SRAM models
+   static IR drop: lane, transmit, top           0.664%, 0.416%, 1.693% (VDD)    r13       typical-only SRAM models
    worst bump cell                               about 11.4 mW                             typical-only SRAM models
-   die area                                      71,350 um2                      r12       routed top
-   top setup and hold slack, sign-off            +0.3 ps SS, +4.6 ps FF          r12       partitions' timing views
-   flat setup slack, SS, missed                  -11.8 ps, TNS -82.3 ps          r12       extracted routes of
+   die area                                      71,350 um2                      r13       routed top
+   top setup and hold slack, sign-off            +48.9 ps SS, +6.5 ps FF         r13       partitions' timing views
+   flat setup and hold slack                     +8.6 ps SS, +5.7 ps FF          r13       extracted routes of
                                                                                            both levels
-   flat clock insertion and skew                 table 4                         r12       typical-only SRAM models
+   flat clock insertion and skew                 table 4                         r13       typical-only SRAM models
    ============================================  ==============================  ========  ===========================
 
-Every figure here is from the routed databases of run r12, whose levels
-each pass the sign-off command. The flat setup miss is open and listed in
-the project's pending list.
+Every figure here is from the routed databases of run r13, whose levels
+each pass the sign-off command and whose flat timing passes.

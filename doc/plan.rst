@@ -181,7 +181,7 @@ have an inverted output and no asynchronous reset, so the reset is
 synchronous throughout and the chains invert. The top has eight chains, a
 lane one and ``efe_tx`` three, as listed in the Marietta-EFE interface
 datasheet, section 1.3. The chains are balanced by length across
-partitions. In run r12, 21,120 flops over eight chains give 2,640 a
+partitions. In run r13, 21,120 flops over eight chains give 2,640 a
 chain, which is the length of a lane's 2,482 with its share of the top's
 3,865 registers. A chain through a partition starts and ends on a top
 register beside its scan pins, so that each scan port meets a register a
@@ -992,16 +992,16 @@ covers.
    ``test=workload``             four links, 200-slot disorder, stated fabric round trip         R3                passes
    ``make model``                link protocol and lane pipeline models                          R7, R14           clean
    floorplan check               placed ``efe_tx`` and top against the floorplan targets         R8                placed
-   sign-off                      hold-buffer share per partition, static IR at both levels       R9, R10           met, r12
+   sign-off                      hold-buffer share per partition, static IR at both levels       R9, R10           met, r13
    ``efe_tx`` routing            place-stage global route with no overflow and the pin plan of   G2                met, r05c
                                  table 10, then detailed routing with no DRC violation
-   flat timing                   the four lane contexts across both levels, insertion to the     R13, G1           setup missed,
-                                 latest sink per partition and per macro at SS with derates                        r12
+   flat timing                   the four lane contexts across both levels, insertion to the     R13, G1           met, r13
+                                 latest sink per partition and per macro at SS with derates
    ============================  ==============================================================  ================  ============
 
-The last three were met on the routed databases of release run r09. Run
-r12 meets the first two again and misses flat setup by 11.8 ps at SS in
-lane 1's context. Table 26 gives the results of the first runs, all on the
+The last three were met on the routed databases of release run r09, and
+run r13 meets them again on the layout that a clean build of this
+revision gives. Table 26 gives the results of the first runs, all on the
 RTL at commit 5f01534.
 
 .. table:: Table 26. Verification results

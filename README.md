@@ -10,32 +10,28 @@ acknowledges it and replays it when acknowledgments stop. The design is a
 top level with four receive lanes (`efe_lane`) and one transmit partition
 (`efe_tx`), 22 SRAM macros in all.
 
-![Routed top with its five partitions and their macros (run r12)](runs/r12-top-routed.png)
+![Routed top with its five partitions and their macros (run r13)](runs/r13-top-routed.png)
 
-**Status.** Every level of this revision gives `SIGNOFF PASS`, but the
-project's flat timing check misses setup by 11.8 ps, so the design is not
-signed off (`signoff/pending`). The revision mends the release 1.0 faults
+**Status.** The design is signed off: every level of this revision gives
+`SIGNOFF PASS` with `--record` and with `--release`, and `make checks`
+passes every project check, flat timing at both corners among them (run
+r13, `runs/r13-one-layout.rst`). The revision mends the release 1.0 faults
 of the link restart and the blocked-head repeat (Marietta-EFE design review, table 4) and closes the
 gap that an old-stream flit left after a restart: `RESTART_LINK` with
 value bit 0 set closes a link, so that its lane drops every flit whole and
 no acknowledgment reaches the transmitter, until a `RESTART_LINK` with bit
 0 clear opens it. A link in use is restarted by closing both ends,
 draining the fabric and opening both ends (interface datasheet, section
-6). Run r12 rebuilt every level from synthesis in a clean clone
-(`runs/r12-clean-rebuild.rst`). Every level gives `SIGNOFF PASS` with
-`--record` and with `--release`, and `make checks` passes scan shift
-through every chain, the shares and the IR split. Flat timing fails at
-SS on lane 1's release push into the merge's egress credit counters
-(-11.8 ps, where the top's sign-off on the lane's timing view reads
-+0.3 ps). `make handoff` writes every view with its manifest, which
-carries that verdict. Run r11's layout, whose flat timing passed, was
-built on older partition databases and is not what the repository
-rebuilds. What is weak is listed under "What is closed and what is
+6). Two clean builds here gave the same lane, and the same routed
+`efe_tx`, byte for byte, and the top's repair times the partitions' arcs with 5% more
+derate than sign-off, to keep in hand what flat timing takes from the
+paths out of a partition. `make handoff` writes every view with
+its manifest. What is weak is listed under "What is closed and what is
 open".
 
 ## Targets and results
 
-Every figure comes from run r12's databases; level figures are
+Every figure comes from run r13's databases; level figures are
 sign-off's, recorded in `runs/signoff.csv`, and flat figures come from
 `make checks` on those databases. Throughput and the loops come from the sign-off command's
 bench, which CI runs at every landing. Timing is at the slow corner (SS,
@@ -44,20 +40,20 @@ bench, which CI runs at every landing. Timing is at the slow corner (SS,
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup: lane +226.7 ps, transmit +5.2 ps, top +0.3 ps; flat **-11.8 ps, missed** | r12 |
+| Clock | 900 MHz (1.111 ns) | setup: lane +218.4 ps, transmit +5.2 ps, top +48.9 ps; flat +8.6 ps, lane contexts +25.7 ps at worst | r13 |
 | Egress throughput | at least 1.8 G events/s | 1.80018 G events/s | bench, `test=workload` |
 | Egress credit loop | within 9 cycles | 8 cycles | bench assertion |
 | Release to acknowledgment | within 8 cycles | 7 cycles | bench assertion |
-| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r12 |
-| Partition utilization | 52% | lane 52.3% at scan, 57.8% routed; transmit 54.4% placed, 57.3% routed | r12 |
-| Clock insertion | at most 595 ps | flat 491.5 ps SS, 308.1 ps FF to the latest sink | r12, flat timing |
-| Clock skew | at most 100 ps flat | lane 25.9 ps, transmit 42.5 ps, top's own 53.7 ps; flat 82.5 ps SS, 58.5 ps FF | r12 |
-| Hold buffers | under 8% a partition, 10% flat | lane 3.03%, transmit 4.88%, flat 4.86%; the top's own 9.68% of its cells | r12, shares check |
-| SLVT cells | at most 25% | 0% | r12 |
-| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.416%, top 1.693%; worst rail 2.351% with the levels added | r12 |
-| Hold at the fast corner | met | lane +6.6 ps, transmit +4.6 ps, top +4.6 ps; flat +4.6 ps | r12 |
-| Slew | at most 0.32 ns | met at every level | r12 |
-| Port budgets | specification, table 18 | held at each partition, the lane's configuration inputs at 0.55 T | r12 |
+| Die area | at most 72,000 um2 | 71,350 um2 (373.248 x 191.16 um) | r13 |
+| Partition utilization | 52% | lane 52.3% at scan, 57.7% routed; transmit 54.4% placed, 57.3% routed | r13 |
+| Clock insertion | at most 595 ps | flat 514.0 ps SS, 317.3 ps FF to the latest sink | r13, flat timing |
+| Clock skew | at most 100 ps flat | lane 27.5 ps, transmit 42.5 ps, top's own 61.0 ps; flat 91.0 ps SS, 62.5 ps FF | r13 |
+| Hold buffers | under 8% a partition, 10% flat | lane 2.61%, transmit 4.88%, flat 4.67%; the top's own 9.64% of its cells | r13, shares check |
+| SLVT cells | at most 25% | 0% | r13 |
+| Static IR drop | at most 0.75% a partition, 2.25% in the top, 3% a rail | lane 0.664%, transmit 0.416%, top 1.693%; worst rail 2.351% with the levels added | r13 |
+| Hold at the fast corner | met | lane +7.8 ps, transmit +4.6 ps, top +6.5 ps; flat +5.7 ps | r13 |
+| Slew | at most 0.32 ns | met at every level | r13 |
+| Port budgets | specification, table 18 | held at each partition, the lane's configuration inputs at 0.55 T | r13 |
 
 ## Size
 
@@ -71,8 +67,8 @@ no function was cut.
 |---|---|---|---|
 | `efe_lane` (x 4) | 20,000 | 7,235 | 9,496 |
 | `efe_tx` | 20,000 | 29,526 | 38,668 |
-| `marietta_efe`, own logic | 12,000 | about 5,200 | 17,281 |
-| Flat | about 112,000 | | 93,933 and 22 macros |
+| `marietta_efe`, own logic | 12,000 | about 5,200 | 17,195 |
+| Flat | about 112,000 | | 93,847 and 22 macros |
 
 ## What is closed and what is open
 
@@ -100,26 +96,23 @@ Closed:
   gated on the lane's restart (commit 13a98de). `test=stuck` and
   `test=interval` fail on the RTL of release 1.0. The mutant draws catch
   30 of 30 and 20 of 20 at the top and the lane, and 29 of 30 and 20 of 20
-  at `efe_tx` (run r12).
-- Every level of this revision rebuilt from synthesis in a clean clone and
-  given `SIGNOFF PASS` by the sign-off command, with `--record` and with
-  `--release` (run r12), on the final testbench.
+  at `efe_tx` (run r13).
+- Every level of this revision given `SIGNOFF PASS` by the sign-off
+  command, with `--record` and with `--release`, and every project check
+  passed on the same databases, flat timing at both corners and in all
+  four lane contexts among them (run r13).
+- A level's make drops the settings that the make which started it
+  added, and `make signoff` makes the lane's floorplan before both
+  partitions start, so a level's build does not depend on which make
+  wrote a shared file (run r13, section 1).
 - Release 1.0 (commit 3492107, run r09): every level signed off, also with
   `--release`, and `make handoff` in full.
 - The IR split takes the top's figures only from a run whose levels check
   passed for every partition; `make checks` shows it refusing a top run
-  whose levels item for `efe_tx` failed, and it read run r12's real top
+  whose levels item for `efe_tx` failed, and it read run r13's real top
   run.
 
-Open:
-
-- Flat setup at SS misses by 11.8 ps (TNS -82.3 ps) in run r12, on lane
-  1's release push (`u_lane1/rel_push_reg`) into the merge's egress credit
-  counters: the push crosses about 200 um of spine through two placement
-  buffers to an INVx1 that fans it out. The top's own sign-off reads the
-  path at +0.3 ps through the lane's timing view, so the top's ECO stage
-  does not see it. No repair has been made; the miss stands in
-  `signoff/pending`, and the design is not signed off until it passes.
+Open: none; `signoff/pending` has no row and is removed.
 
 Weak, none of which the sign-off command fails:
 
@@ -151,12 +144,26 @@ Weak, none of which the sign-off command fails:
   functional comparison, because each chain now enters its partition from
   a top register beside the scan pins; the chains are checked by the
   project's scan shift simulation only.
-- The top's hold buffers stand at 9.68% of its own cell area, near the
-  10% share at which its repair stops, and its own setup slack at
-  sign-off is +0.3 ps.
-- Run r12 ran `make signoff` as its two halves: `make signoff-build`, then
-  each level's sign-off run by hand, with `--record` and `--release` as
-  separate runs, at thread counts other than those of `flow/signoff.mk`.
+- The top's repair keeps about 19 ps in hand on a lane's release push,
+  but flat timing reads the push of lanes 0 and 1 up to 25.0 ps slower
+  than their views do. Those lanes' clock pins hang on the trunk with
+  78 ps of slew, and a view's arcs hold for a sharp clock at the pin.
+  Flat timing still passes the push at +25.7 ps. A tap buffer of its own
+  at each lane's clock pin, tried against that part of the gap, took the
+  top's hold buffers past its share and left hold at FF at -15.3 ps on
+  the extracted routes before the ECO stage (run r13, section 3).
+- The paths into a partition read up to 35.0 ps worse for setup and
+  24.2 ps worse for hold in flat timing than through the views, and the
+  repair's derate does not reach the views' checks. They are held by
+  their flat slack alone: 224.5 ps of setup and 16.3 ps of hold at worst
+  (run r13).
+- The top's hold buffers stand at 9.64% of its own cell area, near the
+  10% share at which its repair stops.
+- Run r13 did not run `make signoff` as one command to its end. A clean
+  run of commit 538f21c was stopped after the lane and `efe_tx`'s route
+  stage, both equal byte for byte to the databases signed off; the top
+  was built by its make target on them, and each sign-off run was started
+  by hand, at thread counts other than those of `flow/signoff.mk`.
 - Flow weaknesses found by reading the scripts, not mended in this
   revision: a partition's hold repair after routing and in the ECO stage
   has no buffer-share limit (the 8% share is held only at the clock tree
