@@ -673,6 +673,18 @@ tied), and its hold buffers are budgeted per macro input in its area.
 Flops and the clock tree use LVT cells, logic uses RVT and LVT, and SLVT is
 used only where repair needs it.
 
+The top's flow times each partition through its timing view, whose
+clock-to-output tables hold for a lumped load and a sharp clock at the
+partition's clock pin. Flat timing on the extracted routes read the paths
+out of a partition up to 12.3 ps slower for setup and 10.4 ps faster for
+hold than the views did (run r12), and up to 25.0 ps slower on lanes
+whose clock pins hang on the spine trunk (run r13). The top's repair
+therefore derates the partitions' arcs by 10% either way, 5% more than
+sign-off, which keeps about 19 ps of setup in hand on a lane's 380 ps
+release push at SS and about 10 ps of hold at FF. The views' setup and
+hold checks take no derate, and the paths into the partitions keep more
+than 200 ps of setup and 16 ps of hold in flat timing (run r13).
+
 Table 17 gives the setup timing of the first placement (flow at commit
 5f01534, on the floorplan before every SRAM stood upright) in ``flow`` mode, at SS with 5% OCV and the setup uncertainty,
 with the scan flops in. The top is timed with the partitions' slow views
